@@ -36,8 +36,8 @@ Cases
   with a threshold and candidates chosen so that exactly 128 boxes are kept and
   a few more candidates arrive after the list is full. Eight groups and random
   tiles.
-- ``mixed``: several frames. An empty frame (one score-0 beat with TLAST), a
-  frame whose candidates are all suppressed but the first, a frame with a group
+- ``mixed``: several frames. An empty frame with eight groups (one score-0 beat with TLAST, so
+  eight passes over an empty list consume eight tiles), a frame whose candidates are all suppressed but the first, a frame with a group
   count of 0 followed by a frame that uses the tile loaded meanwhile, score-0
   beats inside a frame, thresholds of 0 and 255, gains that saturate both ways
   (0x4000 and 0x0010), boxes whose samples fall on integer pixel positions,
