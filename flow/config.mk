@@ -1,0 +1,66 @@
+# DESIGN
+export DESIGN_NAME = shad_rroi
+export DESIGN_NICKNAME = shad_rroi
+export PLATFORM = asap7
+
+SHAD_RROI_FLOW := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+export SHAD_RROI_SDC_DIR = $(abspath $(SHAD_RROI_FLOW)/constraints)
+export SHAD_RROI_SCRIPTS = $(abspath $(SHAD_RROI_FLOW)/scripts)
+
+# The scratch variant swaps the top for a stand-in that has the real ports and SRAM instances.
+ifeq ($(FLOW_VARIANT),scratch)
+export VERILOG_FILES = $(addprefix rtl/,shad_rroi_pkg.sv clock_gate.sv reset_sync.sv sync_2ff.sv \
+                         sram_256x64.sv sram_128x64.sv) build/flow/scratch/shad_rroi_scratch.sv
+else
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+endif
+export SDC_FILE = $(SHAD_RROI_SDC_DIR)/shad_rroi_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# MACROS
+SRAM_NAMES = fakeram_256x64 fakeram7_128x64
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# SYNTHESIS
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+# The outline comes from the first synthesis of the full RTL (outline.mk, then frozen in flow/outline.mk).
+ifneq ($(FLOW_VARIANT),scratch)
+-include $(SHAD_RROI_FLOW)/outline.mk
+endif
+ifeq ($(DIE_AREA),)
+-include $(WORK_HOME)/results/asap7/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/outline.mk
+endif
+export POST_FLOORPLAN_TCL = $(SHAD_RROI_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(SHAD_RROI_SCRIPTS)/io_placement.tcl
+export PRE_IO_PLACEMENT_TCL = $(SHAD_RROI_SCRIPTS)/io_placement.tcl
+export MACRO_PLACEMENT_TCL = $(SHAD_RROI_SCRIPTS)/floorplan.tcl
+export TAPCELL_TCL = $(SHAD_RROI_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(SHAD_RROI_SCRIPTS)/pdn.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(SHAD_RROI_SCRIPTS)/place_checks.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

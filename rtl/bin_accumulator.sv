@@ -1,0 +1,257 @@
+// Bin sums of four samples, the gain and the INT8 requantizer.
+module bin_accumulator
+  import shad_rroi_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        crop_start,
+  input  logic [15:0]                 crop_gain,
+  input  logic [LANES-1:0]            lane_valid,
+  input  logic [LANES-1:0][7:0][19:0] lane_result,
+  input  logic [LANES-1:0]            lane_parity,
+  input  logic [LANES-1:0]            lane_last_box,
+  output logic                        beat_valid,
+  output logic [63:0]                 beat_data,
+  output logic                        beat_last
+);
+
+  // Channels requantized a cycle, sized so that the requantizer keeps up with the lanes
+  localparam int CHANNELS = LANES == 1 ? 2 : LANES == 2 ? 4 : 8;
+  localparam int GROUPS = 8 / CHANNELS;
+  localparam int GROUP_W = GROUPS > 1 ? $clog2(GROUPS) : 1;
+  localparam int QUEUE_AW = $clog2(QUEUE_DEPTH);
+  localparam int SUM_W = 22;
+
+  logic                     rst_n_q;
+  logic                     gain_clk;
+  logic [15:0]              gain;
+
+  // SLOTS, one for each of the two bins that can be open
+  logic [2:0]               count [2];
+  logic                     head;
+  logic                     push;
+  logic signed [SUM_W-1:0]  slot_sum [2][8];
+  logic                     slot_last [2];
+  logic signed [SUM_W-1:0]  slot_next [2][8];
+  logic [2:0]               arriving [2];
+  logic                     arriving_last [2];
+
+  // QUEUE OF COMPLETE BINS
+  logic signed [SUM_W-1:0]  queue_sum [QUEUE_DEPTH][8];
+  logic                     queue_last [QUEUE_DEPTH];
+  logic [QUEUE_AW-1:0]      write_pointer;
+  logic [QUEUE_AW-1:0]      read_pointer;
+  logic [QUEUE_AW:0]        queue_count;
+  logic                     pop;
+
+  // REQUANTIZER
+  logic                     busy;
+  logic [GROUP_W-1:0]       phase;
+  logic                     start;
+  logic                     active;
+  logic [GROUP_W-1:0]       group;
+  logic                     product_valid;
+  logic                     product_final;
+  logic                     product_last;
+  logic [GROUP_W-1:0]       product_group;
+  logic signed [29:0]       product_low [CHANNELS];
+  logic signed [29:0]       product_high [CHANNELS];
+  logic                     product_clk;
+  logic [7:0]               quantized [CHANNELS];
+  logic [63:0]              held;
+  logic                     held_clk;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // GAIN, sampled at the start of the crop phase
+  clock_gate u_gain_gate (
+    .clk       (clk),
+    .enable    (crop_start),
+    .scan_en   (scan_en),
+    .gated_clk (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
+    gain <= crop_gain;
+  end
+
+  // SLOT ADDERS
+  // A slot whose count is 0 or that is pushed this cycle starts from zero,
+  // so a pushed sum never has to be cleared.
+  assign push = count[head] == 3'd4;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      arriving[s] = '0;
+      arriving_last[s] = 1'b0;
+      for (int c = 0; c < 8; c++)
+        slot_next[s][c] = (count[s] == 3'd0 || (push && head == 1'(s))) ? '0 : slot_sum[s][c];
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_valid[l] && lane_parity[l] == 1'(s)) begin
+          arriving[s] = arriving[s] + 3'd1;
+          arriving_last[s] = lane_last_box[l];
+          for (int c = 0; c < 8; c++)
+            slot_next[s][c] = slot_next[s][c] + SUM_W'($signed(lane_result[l][c]));
+        end
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : slot
+    logic                    slot_clk;
+    logic signed [SUM_W-1:0] sum_q [8];
+    logic                    last_q;
+
+    clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (arriving[s] != 3'd0),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      sum_q <= slot_next[s];
+      last_q <= arriving_last[s];
+    end
+
+    assign slot_sum[s] = sum_q;
+    assign slot_last[s] = last_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n_q)
+        count[s] <= '0;
+      else
+        count[s] <= ((push && head == 1'(s)) ? 3'd0 : count[s]) + arriving[s];
+    end
+  end
+
+  // QUEUE
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : entry
+    logic                    entry_clk;
+    logic signed [SUM_W-1:0] sum_q [8];
+    logic                    last_q;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (push && write_pointer == QUEUE_AW'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      sum_q <= slot_sum[head];
+      last_q <= slot_last[head];
+    end
+
+    assign queue_sum[e] = sum_q;
+    assign queue_last[e] = last_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      head <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      queue_count <= '0;
+    end else begin
+      if (push) begin
+        head <= !head;
+        write_pointer <= write_pointer + QUEUE_AW'(1);
+      end
+      if (pop)
+        read_pointer <= read_pointer + QUEUE_AW'(1);
+      queue_count <= queue_count + (QUEUE_AW + 1)'(push) - (QUEUE_AW + 1)'(pop);
+    end
+  end
+
+  // Bin order and the two-bin window bound the queue, see the sampler notes.
+  always_ff @(posedge clk) begin
+    if (rst_n_q)
+      assert (!(push && queue_count == (QUEUE_AW + 1)'(QUEUE_DEPTH)));
+  end
+
+  // REQUANTIZER SEQUENCE: one channel group a cycle
+  assign start = !busy && queue_count != '0;
+  assign active = start || busy;
+  assign group = busy ? phase : '0;
+  assign pop = active && group == GROUP_W'(GROUPS - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      busy <= 1'b0;
+      phase <= '0;
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= active;
+      if (pop) begin
+        busy <= 1'b0;
+        phase <= '0;
+      end else if (active) begin
+        busy <= 1'b1;
+        phase <= group + GROUP_W'(1);
+      end
+    end
+  end
+
+  // STAGE 1: the sum times each gain byte
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    for (int k = 0; k < CHANNELS; k++) begin
+      product_low[k] <= 30'(queue_sum[read_pointer][CHANNELS * int'(group) + k] * $signed({1'b0, gain[7:0]}));
+      product_high[k] <= 30'(queue_sum[read_pointer][CHANNELS * int'(group) + k] * $signed({1'b0, gain[15:8]}));
+    end
+    product_group <= group;
+    product_final <= group == GROUP_W'(GROUPS - 1);
+    product_last <= queue_last[read_pointer];
+  end
+
+  // STAGE 2: round half to even at bit 22, then saturate
+  always_comb begin
+    for (int k = 0; k < CHANNELS; k++) begin
+      logic signed [37:0] product;
+      logic signed [16:0] rounded;
+      product = (38'(product_high[k]) <<< 8) + 38'(product_low[k]);
+      rounded = 17'($signed(product[37:22])) + 17'(product[21] && (product[22] || product[20:0] != '0));
+      if (rounded > 17'sd127)
+        quantized[k] = 8'h7F;
+      else if (rounded < -17'sd128)
+        quantized[k] = 8'h80;
+      else
+        quantized[k] = rounded[7:0];
+    end
+  end
+
+  clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (product_valid && !product_final),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    for (int k = 0; k < CHANNELS; k++)
+      held[8 * (CHANNELS * int'(product_group) + k) +: 8] <= quantized[k];
+  end
+
+  // BEAT TO THE OUTPUT FIFO
+  always_comb begin
+    beat_data = held;
+    for (int k = 0; k < CHANNELS; k++)
+      beat_data[8 * (CHANNELS * (GROUPS - 1) + k) +: 8] = quantized[k];
+  end
+
+  assign beat_valid = product_valid && product_final;
+  assign beat_last = product_last;
+
+endmodule

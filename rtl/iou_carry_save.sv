@@ -1,0 +1,75 @@
+// Carry-save reduction of any number of rows to a sum and a carry row.
+module iou_carry_save #(
+  parameter int ROWS = 3,
+  parameter int WIDTH = 32  // modulo 2^WIDTH
+) (
+  input  logic [ROWS-1:0][WIDTH-1:0] row,
+  output logic [WIDTH-1:0]           sum,
+  output logic [WIDTH-1:0]           carry
+);
+
+  // TREE SHAPE
+  function automatic int rows_at(int level);
+    int count;
+    count = ROWS;
+    for (int l = 0; l < level; l++)
+      count = count - count / 3;
+    return count;
+  endfunction
+
+  function automatic int level_count();
+    int count;
+    int levels;
+    count = ROWS;
+    levels = 0;
+    for (int l = 0; l < 32; l++) begin
+      if (count > 2) begin
+        count = count - count / 3;
+        levels = levels + 1;
+      end
+    end
+    return levels;
+  endfunction
+
+  function automatic int base_of(int level);
+    int base;
+    base = 0;
+    for (int l = 0; l < level; l++)
+      base = base + rows_at(l);
+    return base;
+  endfunction
+
+  localparam int LEVELS = level_count();
+  localparam int LAST = base_of(LEVELS);
+
+  logic [LAST+1:0][WIDTH-1:0] node;
+
+  assign node[ROWS-1:0] = row;
+
+  // FULL ADDERS BY ROW
+  for (genvar l = 0; l < LEVELS; l++) begin : level
+    localparam int COUNT = rows_at(l);
+    localparam int BASE = base_of(l);
+    localparam int NEXT = base_of(l + 1);
+
+    for (genvar g = 0; g < COUNT / 3; g++) begin : adder
+      logic [WIDTH-1:0] x;
+      logic [WIDTH-1:0] y;
+      logic [WIDTH-1:0] z;
+
+      assign x = node[BASE + 3 * g];
+      assign y = node[BASE + 3 * g + 1];
+      assign z = node[BASE + 3 * g + 2];
+      assign node[NEXT + 2 * g] = x ^ y ^ z;
+      assign node[NEXT + 2 * g + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+    end
+
+    for (genvar j = 0; j < COUNT % 3; j++) begin : pass
+      assign node[NEXT + 2 * (COUNT / 3) + j] = node[BASE + 3 * (COUNT / 3) + j];
+    end
+  end
+
+  assign sum = node[LAST];
+  assign carry = node[LAST+1];
+
+endmodule

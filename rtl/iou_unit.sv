@@ -1,0 +1,805 @@
+// Rotated IoU of a candidate against a kept box, ending in the suppression decision.
+module iou_unit (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         pair_valid,
+  input  logic [3:0]   pair_tag,
+  input  logic [127:0] cand_box,
+  input  logic [7:0]   threshold,
+  input  logic [127:0] kept_box,
+  output logic         decision_valid,
+  output logic         decision_suppress,
+  output logic [3:0]   decision_tag
+);
+
+  localparam int FRAC = 8;                  // kept-frame coordinates, Q.8 pixels
+  localparam int CORNER_BITS = FRAC + 12;
+  localparam int OFFSET_BITS = FRAC + 10;
+  localparam int SHIFTED_BITS = OFFSET_BITS + 3;  // offsets scaled by the cot exponent
+  localparam int CLIP_BITS = FRAC + 10;
+  localparam int HALF_BITS = FRAC + 10;
+  localparam int EDGE_BITS = CLIP_BITS + 1;
+  localparam int VERTICAL_BITS = FRAC + 11;
+  localparam int ROTATE_TREE = 30;
+  localparam int X_TREE = 13 + CORNER_BITS;
+  localparam int Y_TREE = 13 + CLIP_BITS;
+  localparam int AREA_TREE = 40;
+  localparam int AREA_SHIFT = 2 * FRAC - 3; // Q.2F double area to Q.4 area
+  localparam int INTERSECTION_BITS = AREA_TREE - AREA_SHIFT;
+  localparam int CENTRE_SHIFT = 16 - FRAC;
+  localparam int HALF_SHIFT = 18 - FRAC;
+  localparam logic signed [16:0] OFFSET_LIMIT = 17'sd16383;
+
+  // RESET AND CONTROL
+  logic             rst_n_q;
+  logic [21:0]      stage_valid;
+  logic [21:0][3:0] stage_tag;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      stage_valid <= '0;
+      stage_tag <= '0;
+    end else begin
+      stage_valid <= {stage_valid[20:0], pair_valid};
+      stage_tag <= {stage_tag[20:0], pair_tag};
+    end
+  end
+
+  assign decision_valid = stage_valid[21];
+  assign decision_tag = stage_tag[21];
+
+  // STAGE CLOCKS
+  logic [21:1] stage_clk;
+
+  for (genvar s = 1; s <= 21; s++) begin : gate
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_valid[s-1]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[s])
+    );
+  end
+
+  // STAGE 1: OFFSETS AND ANGLE DIFFERENCE
+  logic signed [16:0] offset_x;
+  logic signed [16:0] offset_y;
+  logic signed [14:0] s01_dx;
+  logic signed [14:0] s01_dy;
+  logic [7:0]         s01_angle;
+  logic [28:0]        s01_area_sum;
+  logic [13:0]        s01_kept_cos;
+  logic [13:0]        s01_kept_sin;
+  logic [12:0]        s01_width;
+  logic [12:0]        s01_height;
+  logic [12:0]        s01_kept_width;
+  logic [12:0]        s01_kept_height;
+  logic [7:0]         s01_threshold;
+
+  assign offset_x = $signed({cand_box[15], cand_box[15:0]}) - $signed({kept_box[15], kept_box[15:0]});
+  assign offset_y = $signed({cand_box[31], cand_box[31:16]}) - $signed({kept_box[31], kept_box[31:16]});
+
+  always_ff @(posedge stage_clk[1]) begin
+    s01_dx <= (offset_x > OFFSET_LIMIT) ? 15'sd16383 : ((offset_x < -OFFSET_LIMIT) ? -15'sd16383 : offset_x[14:0]);
+    s01_dy <= (offset_y > OFFSET_LIMIT) ? 15'sd16383 : ((offset_y < -OFFSET_LIMIT) ? -15'sd16383 : offset_y[14:0]);
+    s01_angle <= cand_box[127:120] - kept_box[127:120];
+    s01_area_sum <= {1'b0, cand_box[91:64]} + {1'b0, kept_box[91:64]};
+    s01_kept_cos <= kept_box[105:92];
+    s01_kept_sin <= kept_box[119:106];
+    s01_width <= cand_box[44:32];
+    s01_height <= cand_box[60:48];
+    s01_kept_width <= kept_box[44:32];
+    s01_kept_height <= kept_box[60:48];
+    s01_threshold <= threshold;
+  end
+
+  // STAGE 2: TABLES, CENTRE PRODUCTS
+  logic [13:0] tangent;
+  logic [13:0] cotangent;
+  logic [13:0] sine;
+  logic [13:0] cosine;
+  logic        swap;
+
+  iou_tables u_tables (
+    .angle     (s01_angle[6:0]),
+    .tangent   (tangent),
+    .cotangent (cotangent),
+    .sine      (sine),
+    .cosine    (cosine)
+  );
+
+  // A quarter turn swaps the candidate's width and height.
+  assign swap = s01_angle[7] ^ s01_angle[6];
+
+  logic [13:0] s02_tangent;
+  logic [13:0] s02_cotangent;
+  logic [13:0] s02_sine;
+  logic [13:0] s02_cosine;
+  logic        s02_angle_zero;
+  logic        s02_angle_negative;
+  logic [12:0] s02_width;
+  logic [12:0] s02_height;
+  logic [28:0] s02_area_sum;
+  logic [7:0]  s02_threshold;
+  logic [12:0] s02_kept_width;
+  logic [12:0] s02_kept_height;
+
+  always_ff @(posedge stage_clk[2]) begin
+    s02_tangent <= tangent;
+    s02_cotangent <= cotangent;
+    s02_sine <= sine;
+    s02_cosine <= cosine;
+    s02_angle_zero <= (s01_angle[6:0] == 7'd0);
+    s02_angle_negative <= s01_angle[6];
+    s02_width <= swap ? s01_height : s01_width;
+    s02_height <= swap ? s01_width : s01_height;
+    s02_area_sum <= s01_area_sum;
+    s02_threshold <= s01_threshold;
+    s02_kept_width <= s01_kept_width;
+    s02_kept_height <= s01_kept_height;
+  end
+
+  // ROTATION PRODUCTS
+  // Stage 2 forms dx cos, dy sin, -dx sin, dy cos of the kept angle, stage 3
+  // reuses the same trees for w cos, w sin, h sin, h cos of the difference.
+  logic                              rotate_second;
+  logic [3:0][ROTATE_TREE-1:0]       rotate_sum;
+  logic [3:0][ROTATE_TREE-1:0]       rotate_carry;
+  logic [3:0][ROTATE_TREE-1:0]       s02_rotate_sum;
+  logic [3:0][ROTATE_TREE-1:0]       s02_rotate_carry;
+  logic [3:0][ROTATE_TREE-1:0]       s03_half_sum;
+  logic [3:0][ROTATE_TREE-1:0]       s03_half_carry;
+
+  assign rotate_second = stage_valid[2];
+
+  // The cosine of the difference enters as cos - 1, a 14-bit signed value,
+  // with the size times one added back as a shifted addend.
+  for (genvar j = 0; j < 4; j++) begin : rotate
+    logic [14:0]            first_a;
+    logic [13:0]            first_b;
+    logic [14:0]            second_a;
+    logic [13:0]            second_b;
+    logic [ROTATE_TREE-1:0] first_round;
+    logic [ROTATE_TREE-1:0] second_round;
+
+    assign first_a = (j == 1 || j == 3) ? s01_dy : s01_dx;
+    assign first_b = (j == 1 || j == 2) ? s01_kept_sin : s01_kept_cos;
+    assign second_a = (j < 2) ? {2'b00, s02_width} : {2'b00, s02_height};
+    assign second_b = (j == 1 || j == 2) ? s02_sine : {!s02_cosine[13], s02_cosine[12:0]};
+    assign first_round = (j == 0 || j == 3) ? ROTATE_TREE'(1) << (CENTRE_SHIFT - 1) : '0;
+    assign second_round = (j == 1 || j == 2) ? ROTATE_TREE'(1) << (HALF_SHIFT - 1) : (ROTATE_TREE'(second_a) << 13) | (ROTATE_TREE'(1) << (HALF_SHIFT - 1));
+
+    iou_booth_tree #(
+      .PRODUCTS (1),
+      .A_WIDTH  (15),
+      .B_WIDTH  (14),
+      .ADDENDS  (1),
+      .WIDTH    (ROTATE_TREE)
+    ) u_tree (
+      .multiplicand (rotate_second ? second_a : first_a),
+      .multiplier   (rotate_second ? second_b : first_b),
+      .negate       (!rotate_second && j == 2),
+      .addend       (rotate_second ? second_round : first_round),
+      .sum          (rotate_sum[j]),
+      .carry        (rotate_carry[j])
+    );
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    s02_rotate_sum <= rotate_sum;
+    s02_rotate_carry <= rotate_carry;
+  end
+
+  // STAGE 3: CENTRE IN THE KEPT FRAME
+  logic signed [CORNER_BITS-1:0] s03_centre_x;
+  logic signed [CORNER_BITS-1:0] s03_centre_y;
+  logic [ROTATE_TREE-1:0]        centre_x_sum;
+  logic [ROTATE_TREE-1:0]        centre_x_carry;
+  logic [ROTATE_TREE-1:0]        centre_y_sum;
+  logic [ROTATE_TREE-1:0]        centre_y_carry;
+  logic [ROTATE_TREE-1:0]        centre_x_total;
+  logic [ROTATE_TREE-1:0]        centre_y_total;
+
+  iou_carry_save #(
+    .ROWS  (4),
+    .WIDTH (ROTATE_TREE)
+  ) u_centre_x (
+    .row   ({s02_rotate_sum[0], s02_rotate_carry[0], s02_rotate_sum[1], s02_rotate_carry[1]}),
+    .sum   (centre_x_sum),
+    .carry (centre_x_carry)
+  );
+
+  iou_carry_save #(
+    .ROWS  (4),
+    .WIDTH (ROTATE_TREE)
+  ) u_centre_y (
+    .row   ({s02_rotate_sum[2], s02_rotate_carry[2], s02_rotate_sum[3], s02_rotate_carry[3]}),
+    .sum   (centre_y_sum),
+    .carry (centre_y_carry)
+  );
+
+  assign centre_x_total = centre_x_sum + centre_x_carry;
+  assign centre_y_total = centre_y_sum + centre_y_carry;
+
+  always_ff @(posedge stage_clk[3]) begin
+    s03_centre_x <= centre_x_total[CENTRE_SHIFT +: CORNER_BITS];
+    s03_centre_y <= centre_y_total[CENTRE_SHIFT +: CORNER_BITS];
+    s03_half_sum <= rotate_sum;
+    s03_half_carry <= rotate_carry;
+  end
+
+  // STAGE 4: HALF EXTENTS
+  logic [3:0][HALF_BITS-1:0] s04_half;
+
+  for (genvar j = 0; j < 4; j++) begin : half
+    logic [ROTATE_TREE-1:0] total;
+
+    assign total = s03_half_sum[j] + s03_half_carry[j];
+
+    always_ff @(posedge stage_clk[4]) begin
+      s04_half[j] <= total[HALF_SHIFT +: HALF_BITS];
+    end
+  end
+
+  // STAGE 5: HALF DIAGONALS
+  // f = a - b runs from the centre to corner 1, g = a + b to corner 2.
+  logic signed [HALF_BITS:0] s05_f_x;
+  logic signed [HALF_BITS:0] s05_f_y;
+  logic signed [HALF_BITS:0] s05_g_x;
+  logic signed [HALF_BITS:0] s05_g_y;
+
+  always_ff @(posedge stage_clk[5]) begin
+    s05_f_x <= $signed(s04_half[0]) + $signed(s04_half[2]);
+    s05_f_y <= $signed(s04_half[1]) - $signed(s04_half[3]);
+    s05_g_x <= $signed(s04_half[0]) - $signed(s04_half[2]);
+    s05_g_y <= $signed(s04_half[1]) + $signed(s04_half[3]);
+  end
+
+  // STAGE 6: CORNERS AND X SIDES
+  logic [3:0][CORNER_BITS-1:0] corner_x;
+  logic [3:0][CORNER_BITS-1:0] corner_y;
+  logic [CORNER_BITS-1:0]      half_width;
+
+  assign half_width = CORNER_BITS'(s02_kept_width) << (FRAC - 5);
+
+  assign corner_x[0] = s03_centre_x - CORNER_BITS'(s05_g_x);
+  assign corner_y[0] = s03_centre_y - CORNER_BITS'(s05_g_y);
+  assign corner_x[1] = s03_centre_x + CORNER_BITS'(s05_f_x);
+  assign corner_y[1] = s03_centre_y + CORNER_BITS'(s05_f_y);
+  assign corner_x[2] = s03_centre_x + CORNER_BITS'(s05_g_x);
+  assign corner_y[2] = s03_centre_y + CORNER_BITS'(s05_g_y);
+  assign corner_x[3] = s03_centre_x - CORNER_BITS'(s05_f_x);
+  assign corner_y[3] = s03_centre_y - CORNER_BITS'(s05_f_y);
+
+  logic [3:0][CLIP_BITS-1:0]   s06_corner_x;
+  logic [3:0][CORNER_BITS-1:0] s06_corner_y;
+  logic [3:0]                  s06_left;
+  logic [3:0]                  s06_right;
+  logic [3:0][SHIFTED_BITS-1:0] s06_offset_left;
+  logic [3:0][SHIFTED_BITS-1:0] s06_offset_right;
+  logic [3:0]                   x_shift;
+
+  // Odd lanes multiply by the cot mantissa, so their offsets take the
+  // exponent here and the products of every lane share one rounding point.
+  assign x_shift = {1'b0, s02_cotangent[13:11]} + 4'd2;
+
+  for (genvar k = 0; k < 4; k++) begin : side_x
+    logic [CORNER_BITS:0] to_left_sum;
+    logic [CORNER_BITS:0] to_left_carry;
+    logic [CORNER_BITS:0] to_right_sum;
+    logic [CORNER_BITS:0] to_right_carry;
+    logic [CORNER_BITS:0] to_left;
+    logic [CORNER_BITS:0] to_right;
+    logic [CORNER_BITS:0] centre;
+    logic [CORNER_BITS:0] diagonal;
+    logic [CORNER_BITS:0] line;
+    logic                 subtract;
+
+    // Corner minus line, taken from the centre terms to keep one carry chain.
+    assign subtract = (k == 0 || k == 3);
+    assign centre = (CORNER_BITS + 1)'(s03_centre_x);
+    assign diagonal = (k == 0 || k == 2) ? (CORNER_BITS + 1)'(s05_g_x) : (CORNER_BITS + 1)'(s05_f_x);
+    assign line = (CORNER_BITS + 1)'(half_width);
+
+    iou_carry_save #(
+      .ROWS  (4),
+      .WIDTH (CORNER_BITS + 1)
+    ) u_left (
+      .row   ({centre, subtract ? ~diagonal : diagonal, line, (CORNER_BITS + 1)'(subtract)}),
+      .sum   (to_left_sum),
+      .carry (to_left_carry)
+    );
+
+    iou_carry_save #(
+      .ROWS  (4),
+      .WIDTH (CORNER_BITS + 1)
+    ) u_right (
+      .row   ({centre, subtract ? ~diagonal : diagonal, ~line, (CORNER_BITS + 1)'(subtract ? 2 : 1)}),
+      .sum   (to_right_sum),
+      .carry (to_right_carry)
+    );
+
+    assign to_left = to_left_sum + to_left_carry;
+    assign to_right = to_right_sum + to_right_carry;
+
+    always_ff @(posedge stage_clk[6]) begin
+      s06_corner_x[k] <= corner_x[k][CLIP_BITS-1:0];
+      s06_corner_y[k] <= corner_y[k];
+      s06_left[k] <= to_left[CORNER_BITS];
+      s06_right[k] <= !to_right[CORNER_BITS];
+      if (k % 2 == 1) begin
+        s06_offset_left[k] <= SHIFTED_BITS'($signed(to_left[OFFSET_BITS-1:0])) << x_shift;
+        s06_offset_right[k] <= SHIFTED_BITS'($signed(to_right[OFFSET_BITS-1:0])) << x_shift;
+      end else begin
+        s06_offset_left[k] <= SHIFTED_BITS'($signed(to_left[OFFSET_BITS-1:0]));
+        s06_offset_right[k] <= SHIFTED_BITS'($signed(to_right[OFFSET_BITS-1:0]));
+      end
+    end
+  end
+
+  logic [13:0] s06_tangent;
+  logic [13:0] s06_cotangent;
+  logic        s06_angle_zero;
+  logic        s06_angle_negative;
+  logic [28:0] s06_area_sum;
+  logic [7:0]  s06_threshold;
+  logic [12:0] s06_kept_width;
+  logic [12:0] s06_kept_height;
+
+  always_ff @(posedge stage_clk[6]) begin
+    s06_tangent <= s02_tangent;
+    s06_cotangent <= s02_cotangent;
+    s06_angle_zero <= s02_angle_zero;
+    s06_angle_negative <= s02_angle_negative;
+    s06_area_sum <= s02_area_sum;
+    s06_threshold <= s02_threshold;
+    s06_kept_width <= s02_kept_width;
+    s06_kept_height <= s02_kept_height;
+  end
+
+  // STAGES 7 TO 9: X SLAB CROSSINGS
+  // Each lane crosses its edge with x = -w/2 in stage 7 and x = +w/2 in
+  // stage 8 on one tree. The start corner's y rides in the tree as an addend
+  // above the rounding point, so the sum is the crossing itself.
+  logic                        x_second;
+  logic [3:0][X_TREE-1:0]      s07_x_sum;
+  logic [3:0][X_TREE-1:0]      s07_x_carry;
+  logic [3:0][X_TREE-1:0]      s08_x_sum;
+  logic [3:0][X_TREE-1:0]      s08_x_carry;
+  logic [3:0][CORNER_BITS-1:0] s08_cross_left;
+  logic [3:0][CORNER_BITS-1:0] s09_cross_right;
+
+  assign x_second = stage_valid[7];
+
+  for (genvar k = 0; k < 4; k++) begin : cross_x
+    localparam int WIDTH = (k % 2 == 1) ? SHIFTED_BITS : OFFSET_BITS;
+    logic [WIDTH-1:0]  offset;
+    logic [13:0]       mantissa;
+    logic              negate;
+    logic [X_TREE-1:0] sum;
+    logic [X_TREE-1:0] carry;
+    logic [X_TREE-1:0] total_left;
+    logic [X_TREE-1:0] total_right;
+
+    assign offset = x_second ? s06_offset_right[k][WIDTH-1:0] : s06_offset_left[k][WIDTH-1:0];
+
+    // Even lanes run along u and use -tan, odd lanes run along v and use cot.
+    if (k % 2 == 0) begin : along_u
+      assign mantissa = s06_tangent;
+      assign negate = 1'b1;
+    end else begin : along_v
+      assign mantissa = s06_angle_zero ? 14'd0 : {3'b001, s06_cotangent[10:0]};
+      assign negate = s06_angle_negative;
+    end
+
+    iou_booth_tree #(
+      .PRODUCTS (1),
+      .A_WIDTH  (WIDTH),
+      .B_WIDTH  (14),
+      .ADDENDS  (1),
+      .WIDTH    (X_TREE)
+    ) u_tree (
+      .multiplicand (offset),
+      .multiplier   (mantissa),
+      .negate       (negate),
+      .addend       ((X_TREE'($signed(s06_corner_y[k])) << 13) | (X_TREE'(1) << 12)),
+      .sum          (sum),
+      .carry        (carry)
+    );
+
+    always_ff @(posedge stage_clk[7]) begin
+      s07_x_sum[k] <= sum;
+      s07_x_carry[k] <= carry;
+    end
+
+    assign total_left = s07_x_sum[k] + s07_x_carry[k];
+
+    always_ff @(posedge stage_clk[8]) begin
+      s08_x_sum[k] <= sum;
+      s08_x_carry[k] <= carry;
+      s08_cross_left[k] <= total_left[13 +: CORNER_BITS];
+    end
+
+    assign total_right = s08_x_sum[k] + s08_x_carry[k];
+
+    always_ff @(posedge stage_clk[9]) begin
+      s09_cross_right[k] <= total_right[13 +: CORNER_BITS];
+    end
+  end
+
+  // STAGE 10: X SLAB SELECTION, Y SIDES
+  // Corners beyond a line are clamped onto it, so every lane keeps exactly
+  // two points and the outline never needs compaction.
+  logic [CLIP_BITS-1:0]        half_width_clip;
+  logic [CLIP_BITS-1:0]        half_height_clip;
+  logic [3:0][CLIP_BITS-1:0]   s10_a_x;
+  logic [3:0][CLIP_BITS-1:0]   s10_a_y;
+  logic [3:0][CLIP_BITS-1:0]   s10_b_x;
+  logic [3:0][CLIP_BITS-1:0]   s10_b_y;
+  logic [3:0]                  s10_a_below;
+  logic [3:0]                  s10_a_above;
+  logic [3:0]                  s10_b_below;
+  logic [3:0]                  s10_b_above;
+  logic [3:0]                  s10_vertical;
+  logic [3:0]                  s10_joint_left;
+  logic [3:0]                  s10_joint_right;
+  logic [3:0][SHIFTED_BITS-1:0] s10_offset_bottom;
+  logic [3:0][SHIFTED_BITS-1:0] s10_offset_top;
+  logic [3:0]                   y_shift;
+
+  assign half_width_clip = CLIP_BITS'(s06_kept_width) << (FRAC - 5);
+  assign half_height_clip = CLIP_BITS'(s06_kept_height) << (FRAC - 5);
+  assign y_shift = {1'b0, s06_cotangent[13:11]} + 4'd2;
+
+  for (genvar k = 0; k < 4; k++) begin : select_x
+    localparam int NEXT = (k + 1) % 4;
+    logic                   start_inside;
+    logic                   end_inside;
+    logic                   same_side;
+    logic [CLIP_BITS-1:0]   a_x;
+    logic [CORNER_BITS-1:0] a_y;
+    logic [CLIP_BITS-1:0]   b_x;
+    logic [CORNER_BITS-1:0] b_y;
+    logic [CORNER_BITS:0]   a_to_bottom;
+    logic [CORNER_BITS:0]   a_to_top;
+    logic [CORNER_BITS:0]   b_to_bottom;
+    logic [CORNER_BITS:0]   b_to_top;
+
+    assign start_inside = !s06_left[k] && !s06_right[k];
+    assign end_inside = !s06_left[NEXT] && !s06_right[NEXT];
+    assign same_side = (s06_left[k] && s06_left[NEXT]) || (s06_right[k] && s06_right[NEXT]);
+
+    assign a_x = start_inside ? s06_corner_x[k] : (s06_left[k] ? -half_width_clip : half_width_clip);
+    assign a_y = (start_inside || same_side) ? s06_corner_y[k] : (s06_left[k] ? s08_cross_left[k] : s09_cross_right[k]);
+    assign b_x = end_inside ? s06_corner_x[NEXT] : (s06_left[NEXT] ? -half_width_clip : half_width_clip);
+    assign b_y = (end_inside || same_side) ? s06_corner_y[NEXT] : (s06_left[NEXT] ? s08_cross_left[k] : s09_cross_right[k]);
+
+    assign a_to_bottom = (CORNER_BITS + 1)'($signed(a_y)) + (CORNER_BITS + 1)'(half_height_clip);
+    assign a_to_top = (CORNER_BITS + 1)'($signed(a_y)) - (CORNER_BITS + 1)'(half_height_clip);
+    assign b_to_bottom = (CORNER_BITS + 1)'($signed(b_y)) + (CORNER_BITS + 1)'(half_height_clip);
+    assign b_to_top = (CORNER_BITS + 1)'($signed(b_y)) - (CORNER_BITS + 1)'(half_height_clip);
+
+    always_ff @(posedge stage_clk[10]) begin
+      s10_a_x[k] <= a_x;
+      s10_a_y[k] <= a_y[CLIP_BITS-1:0];
+      s10_b_x[k] <= b_x;
+      s10_b_y[k] <= b_y[CLIP_BITS-1:0];
+      s10_a_below[k] <= a_to_bottom[CORNER_BITS];
+      s10_a_above[k] <= !a_to_top[CORNER_BITS];
+      s10_b_below[k] <= b_to_bottom[CORNER_BITS];
+      s10_b_above[k] <= !b_to_top[CORNER_BITS];
+      s10_vertical[k] <= same_side;
+      s10_joint_left[k] <= s06_left[NEXT];
+      s10_joint_right[k] <= s06_right[NEXT];
+      if (k % 2 == 0) begin
+        s10_offset_bottom[k] <= SHIFTED_BITS'($signed(a_to_bottom[OFFSET_BITS-1:0])) << y_shift;
+        s10_offset_top[k] <= SHIFTED_BITS'($signed(a_to_top[OFFSET_BITS-1:0])) << y_shift;
+      end else begin
+        s10_offset_bottom[k] <= SHIFTED_BITS'($signed(a_to_bottom[OFFSET_BITS-1:0]));
+        s10_offset_top[k] <= SHIFTED_BITS'($signed(a_to_top[OFFSET_BITS-1:0]));
+      end
+    end
+  end
+
+  logic [13:0] s10_tangent;
+  logic [13:0] s10_cotangent;
+  logic        s10_angle_zero;
+  logic        s10_angle_negative;
+  logic [28:0] s10_area_sum;
+  logic [7:0]  s10_threshold;
+  logic [12:0] s10_kept_width;
+  logic [12:0] s10_kept_height;
+
+  always_ff @(posedge stage_clk[10]) begin
+    s10_tangent <= s06_tangent;
+    s10_cotangent <= s06_cotangent;
+    s10_angle_zero <= s06_angle_zero;
+    s10_angle_negative <= s06_angle_negative;
+    s10_area_sum <= s06_area_sum;
+    s10_threshold <= s06_threshold;
+    s10_kept_width <= s06_kept_width;
+    s10_kept_height <= s06_kept_height;
+  end
+
+  // STAGES 11 TO 13: Y SLAB CROSSINGS
+  logic                        y_second;
+  logic [3:0][Y_TREE-1:0]      s11_y_sum;
+  logic [3:0][Y_TREE-1:0]      s11_y_carry;
+  logic [3:0][Y_TREE-1:0]      s12_y_sum;
+  logic [3:0][Y_TREE-1:0]      s12_y_carry;
+  logic [3:0][CLIP_BITS-1:0]   s12_cross_bottom;
+  logic [3:0][CLIP_BITS-1:0]   s13_cross_top;
+  logic [CLIP_BITS-1:0]        half_height_y;
+
+  assign y_second = stage_valid[11];
+  assign half_height_y = CLIP_BITS'(s10_kept_height) << (FRAC - 5);
+
+  for (genvar k = 0; k < 4; k++) begin : cross_y
+    localparam int WIDTH = (k % 2 == 0) ? SHIFTED_BITS : OFFSET_BITS;
+    logic [WIDTH-1:0]  offset;
+    logic [13:0]       mantissa;
+    logic              negate;
+    logic [Y_TREE-1:0] sum;
+    logic [Y_TREE-1:0] carry;
+    logic [Y_TREE-1:0] total_bottom;
+    logic [Y_TREE-1:0] total_top;
+
+    assign offset = y_second ? s10_offset_top[k][WIDTH-1:0] : s10_offset_bottom[k][WIDTH-1:0];
+
+    // Even lanes use -cot, odd lanes tan. A segment clamped onto an x line
+    // is vertical and keeps its x.
+    if (k % 2 == 0) begin : along_u
+      assign mantissa = (s10_angle_zero || s10_vertical[k]) ? 14'd0 : {3'b001, s10_cotangent[10:0]};
+      assign negate = !s10_angle_negative;
+    end else begin : along_v
+      assign mantissa = s10_vertical[k] ? 14'd0 : s10_tangent;
+      assign negate = 1'b0;
+    end
+
+    iou_booth_tree #(
+      .PRODUCTS (1),
+      .A_WIDTH  (WIDTH),
+      .B_WIDTH  (14),
+      .ADDENDS  (1),
+      .WIDTH    (Y_TREE)
+    ) u_tree (
+      .multiplicand (offset),
+      .multiplier   (mantissa),
+      .negate       (negate),
+      .addend       ((Y_TREE'($signed(s10_a_x[k])) << 13) | (Y_TREE'(1) << 12)),
+      .sum          (sum),
+      .carry        (carry)
+    );
+
+    always_ff @(posedge stage_clk[11]) begin
+      s11_y_sum[k] <= sum;
+      s11_y_carry[k] <= carry;
+    end
+
+    assign total_bottom = s11_y_sum[k] + s11_y_carry[k];
+
+    always_ff @(posedge stage_clk[12]) begin
+      s12_y_sum[k] <= sum;
+      s12_y_carry[k] <= carry;
+      s12_cross_bottom[k] <= total_bottom[13 +: CLIP_BITS];
+    end
+
+    assign total_top = s12_y_sum[k] + s12_y_carry[k];
+
+    always_ff @(posedge stage_clk[13]) begin
+      s13_cross_top[k] <= total_top[13 +: CLIP_BITS];
+    end
+  end
+
+  // VERTICAL JOINTS
+  // A corner beyond an x line joins its two lanes along that line, which
+  // adds +-w times the y step between the clamped ends.
+  logic [3:0][CLIP_BITS-1:0]     clamp_a;
+  logic [3:0][CLIP_BITS-1:0]     clamp_b;
+  logic [8:0][VERTICAL_BITS-1:0] vertical_row;
+  logic [VERTICAL_BITS-1:0]      vertical_sum;
+  logic [VERTICAL_BITS-1:0]      vertical_carry;
+  logic [VERTICAL_BITS-1:0]      s11_vertical_sum;
+
+  for (genvar k = 0; k < 4; k++) begin : joint
+    localparam int NEXT = (k + 1) % 4;
+    logic [VERTICAL_BITS-1:0] up;
+    logic [VERTICAL_BITS-1:0] down;
+
+    assign clamp_a[k] = s10_a_below[k] ? -half_height_y : (s10_a_above[k] ? half_height_y : s10_a_y[k]);
+    assign clamp_b[k] = s10_b_below[k] ? -half_height_y : (s10_b_above[k] ? half_height_y : s10_b_y[k]);
+    assign up = VERTICAL_BITS'($signed(clamp_a[NEXT]));
+    assign down = VERTICAL_BITS'($signed(clamp_b[k]));
+
+    assign vertical_row[2*k] = s10_joint_right[k] ? up : (s10_joint_left[k] ? down : '0);
+    assign vertical_row[2*k+1] = s10_joint_right[k] ? ~down : (s10_joint_left[k] ? ~up : '1);
+  end
+
+  assign vertical_row[8] = VERTICAL_BITS'(4);
+
+  iou_carry_save #(
+    .ROWS  (9),
+    .WIDTH (VERTICAL_BITS)
+  ) u_vertical (
+    .row   (vertical_row),
+    .sum   (vertical_sum),
+    .carry (vertical_carry)
+  );
+
+  always_ff @(posedge stage_clk[11]) begin
+    s11_vertical_sum <= vertical_sum + vertical_carry;
+  end
+
+  // STAGE 14: Y SLAB SELECTION, EDGE TERMS
+  logic [3:0][EDGE_BITS-1:0] s14_edge_x;
+  logic [3:0][EDGE_BITS-1:0] s14_edge_y;
+
+  for (genvar k = 0; k < 4; k++) begin : select_y
+    logic                 start_inside;
+    logic                 end_inside;
+    logic                 same_side;
+    logic [CLIP_BITS-1:0] a_x;
+    logic [CLIP_BITS-1:0] a_y;
+    logic [CLIP_BITS-1:0] b_x;
+    logic [CLIP_BITS-1:0] b_y;
+
+    assign start_inside = !s10_a_below[k] && !s10_a_above[k];
+    assign end_inside = !s10_b_below[k] && !s10_b_above[k];
+    assign same_side = (s10_a_below[k] && s10_b_below[k]) || (s10_a_above[k] && s10_b_above[k]);
+
+    assign a_x = (start_inside || same_side) ? s10_a_x[k] : (s10_a_below[k] ? s12_cross_bottom[k] : s13_cross_top[k]);
+    assign a_y = start_inside ? s10_a_y[k] : (s10_a_below[k] ? -half_height_y : half_height_y);
+    assign b_x = (end_inside || same_side) ? s10_b_x[k] : (s10_b_below[k] ? s12_cross_bottom[k] : s13_cross_top[k]);
+    assign b_y = end_inside ? s10_b_y[k] : (s10_b_below[k] ? -half_height_y : half_height_y);
+
+    always_ff @(posedge stage_clk[14]) begin
+      s14_edge_x[k] <= $signed(a_x) + $signed(b_x);
+      s14_edge_y[k] <= $signed(b_y) - $signed(a_y);
+    end
+  end
+
+  logic [28:0] s14_area_sum;
+  logic [7:0]  s14_threshold;
+  logic [12:0] s14_kept_width;
+
+  always_ff @(posedge stage_clk[14]) begin
+    s14_area_sum <= s10_area_sum;
+    s14_threshold <= s10_threshold;
+    s14_kept_width <= s10_kept_width;
+  end
+
+  // STAGES 15 TO 17: AREA PRODUCTS
+  // 2A = w * vertical sum + sum over lanes of (xa + xb)(yb - ya), the
+  // trapezoid form of the shoelace, in which clamped runs along y lines add
+  // nothing. One tree takes the joint product in stage 15, lanes 0 and 1 in
+  // stage 16 and lanes 2 and 3 in stage 17, each time adding the previous
+  // carry-save pair.
+  logic                            area_first;
+  logic                            area_second;
+  logic [1:0][EDGE_BITS-1:0]       area_a;
+  logic [1:0][EDGE_BITS-1:0]       area_b;
+  logic [1:0][AREA_TREE-1:0]       area_partial;
+  logic [AREA_TREE-1:0]            area_sum;
+  logic [AREA_TREE-1:0]            area_carry;
+  logic [AREA_TREE-1:0]            s15_area_sum;
+  logic [AREA_TREE-1:0]            s15_area_carry;
+  logic [AREA_TREE-1:0]            s16_area_sum;
+  logic [AREA_TREE-1:0]            s16_area_carry;
+  logic [AREA_TREE-1:0]            s17_area_sum;
+  logic [AREA_TREE-1:0]            s17_area_carry;
+
+  assign area_first = stage_valid[15];
+  assign area_second = stage_valid[16];
+
+  always_comb begin
+    area_a = {s14_edge_x[1], s14_edge_x[0]};
+    area_b = {s14_edge_y[1], s14_edge_y[0]};
+    area_partial = {s15_area_sum, s15_area_carry};
+    if (area_second) begin
+      area_a = {s14_edge_x[3], s14_edge_x[2]};
+      area_b = {s14_edge_y[3], s14_edge_y[2]};
+      area_partial = {s16_area_sum, s16_area_carry};
+    end else if (!area_first) begin
+      area_a = {EDGE_BITS'(0), EDGE_BITS'({s14_kept_width, (FRAC - 4)'(0)})};
+      area_b = {EDGE_BITS'(0), s11_vertical_sum};
+      area_partial = '0;
+    end
+  end
+
+  iou_booth_tree #(
+    .PRODUCTS (2),
+    .A_WIDTH  (EDGE_BITS),
+    .B_WIDTH  (EDGE_BITS),
+    .ADDENDS  (2),
+    .WIDTH    (AREA_TREE)
+  ) u_area (
+    .multiplicand (area_a),
+    .multiplier   (area_b),
+    .negate       (2'b00),
+    .addend       (area_partial),
+    .sum          (area_sum),
+    .carry        (area_carry)
+  );
+
+  always_ff @(posedge stage_clk[15]) begin
+    s15_area_sum <= area_sum;
+    s15_area_carry <= area_carry;
+  end
+
+  always_ff @(posedge stage_clk[16]) begin
+    s16_area_sum <= area_sum;
+    s16_area_carry <= area_carry;
+  end
+
+  always_ff @(posedge stage_clk[17]) begin
+    s17_area_sum <= area_sum;
+    s17_area_carry <= area_carry;
+  end
+
+  // STAGE 18: INTERSECTION
+  logic [AREA_TREE-1:0]         double_area;
+  logic [INTERSECTION_BITS-1:0] s18_intersection;
+  logic [28:0]                  s18_area_sum;
+  logic [7:0]                   s18_threshold;
+
+  assign double_area = s17_area_sum + s17_area_carry;
+
+  // Rounding can leave a sliver of negative area, which counts as none.
+  always_ff @(posedge stage_clk[18]) begin
+    s18_intersection <= double_area[AREA_TREE-1] ? '0 : double_area[AREA_SHIFT +: INTERSECTION_BITS];
+    s18_area_sum <= s14_area_sum;
+    s18_threshold <= s14_threshold;
+  end
+
+  // STAGE 19: UNION
+  logic signed [29:0] s19_union;
+
+  always_ff @(posedge stage_clk[19]) begin
+    s19_union <= $signed({1'b0, s18_area_sum}) - $signed({3'b000, s18_intersection});
+  end
+
+  // STAGE 20: MARGIN
+  // The tree forms 256 I - T U - 1, whose sign bit is clear exactly when
+  // 256 I > T U.
+  logic [AREA_TREE-1:0] margin_sum;
+  logic [AREA_TREE-1:0] margin_carry;
+  logic [AREA_TREE-1:0] s20_margin_sum;
+  logic [AREA_TREE-1:0] s20_margin_carry;
+
+  iou_booth_tree #(
+    .PRODUCTS (1),
+    .A_WIDTH  (30),
+    .B_WIDTH  (9),
+    .ADDENDS  (2),
+    .WIDTH    (AREA_TREE)
+  ) u_margin (
+    .multiplicand (s19_union),
+    .multiplier   ({1'b0, s18_threshold}),
+    .negate       (1'b1),
+    .addend       ({AREA_TREE'({s18_intersection, 8'h00}), {AREA_TREE{1'b1}}}),
+    .sum          (margin_sum),
+    .carry        (margin_carry)
+  );
+
+  always_ff @(posedge stage_clk[20]) begin
+    s20_margin_sum <= margin_sum;
+    s20_margin_carry <= margin_carry;
+  end
+
+  // STAGE 21: DECISION
+  logic [AREA_TREE-1:0] margin;
+  logic                 s21_suppress;
+
+  assign margin = s20_margin_sum + s20_margin_carry;
+
+  always_ff @(posedge stage_clk[21]) begin
+    s21_suppress <= !margin[AREA_TREE-1];
+  end
+
+  assign decision_suppress = s21_suppress;
+
+endmodule
