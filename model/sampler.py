@@ -1,5 +1,3 @@
-"""Bit-exact reference of the crop sampler and a cycle model of its grant rule."""
-
 TILE_W = 64
 TILE_H = 32
 BINS = 7
@@ -8,10 +6,10 @@ SCALE = 299593            # round(2**22 / 14), also the sum of 8**k for k = 0..6
 SCALE_SHIFT = 22
 
 # CYCLE MODEL TIMING, as built in the RTL
-SETUP_CYCLES = 31         # kept_read cycle to the cycle the box vectors are held
+SETUP_CYCLES = 32         # kept_read cycle to the first cycle the box vectors are held
 ACC_LATENCY = 4           # grant cycle to the cycle the lane result reaches the accumulator
 REQUANT_CYCLES = {1: 4, 2: 2, 3: 1, 4: 1}
-QUEUE_DEPTH = 4           # completed bin sums waiting for the requantizer
+QUEUE_DEPTH = 3           # completed bin sums held for the requantizer
 FIFO_DEPTH = {1: 8, 2: 8, 3: 16, 4: 16}
 
 
@@ -251,7 +249,7 @@ def pass_cycles(entries, lanes, fifo_depth=None, stats=None):
             if setup_left == 0:
                 box_out = read_index - 1
         if setup_start:
-            setup_left = SETUP_CYCLES
+            setup_left = SETUP_CYCLES - 1
             read_index += 1
 
         next_staged = staged
@@ -276,6 +274,18 @@ def pass_cycles(entries, lanes, fifo_depth=None, stats=None):
         staged = next_staged
 
         lane_pipe = [issued] + lane_pipe[:-1]
+        if requant_start:
+            requant_left = requant_cycles
+            pop_events[cycle + requant_cycles - 1] = True
+            write_events[cycle + requant_cycles] = True
+        if requant_left:
+            requant_left -= 1
+        pop = pop_events.pop(cycle, False)
+        # A push into a full queue is safe only when the head leaves at the same edge.
+        assert not (push and len(queue) == QUEUE_DEPTH and not pop), "completed-sum queue overflow"
+        max_queue = max(max_queue, len(queue))
+        if pop:
+            queue.pop(0)
         if push:
             queue.append(head)
             del count[head]
@@ -283,17 +293,7 @@ def pass_cycles(entries, lanes, fifo_depth=None, stats=None):
         for index in arriving:
             assert index >= head and index < head + 2, "accumulator slot reused early"
             count[index] = count.get(index, 0) + 1
-        max_queue = max(max_queue, len(queue))
-        assert len(queue) <= QUEUE_DEPTH, "completed-sum queue overflow"
 
-        if requant_start:
-            requant_left = requant_cycles
-            pop_events[cycle + requant_cycles - 1] = True
-            write_events[cycle + requant_cycles] = True
-        if requant_left:
-            requant_left -= 1
-        if pop_events.pop(cycle, False):
-            queue.pop(0)
         in_flight += int(admit) - int(fifo_write)
         fifo += int(fifo_write) - int(load_output)
         out_valid = load_output

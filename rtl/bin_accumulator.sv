@@ -22,7 +22,7 @@ module bin_accumulator
   localparam int CHANNELS = LANES == 1 ? 2 : LANES == 2 ? 4 : 8;
   localparam int GROUPS = 8 / CHANNELS;
   localparam int GROUP_W = GROUPS > 1 ? $clog2(GROUPS) : 1;
-  localparam int QUEUE_AW = $clog2(QUEUE_DEPTH);
+  localparam int QUEUE_AW = QUEUE_DEPTH > 1 ? $clog2(QUEUE_DEPTH) : 1;
   localparam int SUM_W = 22;
 
   logic                     rst_n_q;
@@ -161,19 +161,22 @@ module bin_accumulator
     end else begin
       if (push) begin
         head <= !head;
-        write_pointer <= write_pointer + QUEUE_AW'(1);
+        write_pointer <= write_pointer == QUEUE_AW'(QUEUE_DEPTH - 1) ? '0 : write_pointer + QUEUE_AW'(1);
       end
       if (pop)
-        read_pointer <= read_pointer + QUEUE_AW'(1);
+        read_pointer <= read_pointer == QUEUE_AW'(QUEUE_DEPTH - 1) ? '0 : read_pointer + QUEUE_AW'(1);
       queue_count <= queue_count + (QUEUE_AW + 1)'(push) - (QUEUE_AW + 1)'(pop);
     end
   end
 
-  // Bin order and the two-bin window bound the queue, see the sampler notes.
+  // Bin order and the two-bin window bound the queue, see the sampler notes. A
+  // push into a full queue is safe only when the head entry leaves at the same edge.
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n_q)
-      assert (!(push && queue_count == (QUEUE_AW + 1)'(QUEUE_DEPTH)));
+      assert (!(push && !pop && queue_count == (QUEUE_AW + 1)'(QUEUE_DEPTH)));
   end
+`endif
 
   // REQUANTIZER SEQUENCE: one channel group a cycle
   assign start = !busy && queue_count != '0;
@@ -239,9 +242,14 @@ module bin_accumulator
     .gated_clk (held_clk)
   );
 
+  // Constant byte positions for each group, because Yosys mis-reads a variable part-select written in a loop.
   always_ff @(posedge held_clk) begin
-    for (int k = 0; k < CHANNELS; k++)
-      held[8 * (CHANNELS * int'(product_group) + k) +: 8] <= quantized[k];
+    for (int g = 0; g < GROUPS; g++) begin
+      if (product_group == GROUP_W'(g)) begin
+        for (int k = 0; k < CHANNELS; k++)
+          held[8 * (CHANNELS * g + k) +: 8] <= quantized[k];
+      end
+    end
   end
 
   // BEAT TO THE OUTPUT FIFO

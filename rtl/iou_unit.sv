@@ -65,15 +65,48 @@ module iou_unit (
     );
   end
 
+  // Operands of a shared tree are loaded at the end of each stage before
+  // one of its passes, so the tree itself never sees a select.
+  logic rotate_clk;
+  logic x_operand_clk;
+  logic y_operand_clk;
+  logic area_operand_clk;
+
+  clock_gate u_gate_rotate (
+    .clk       (clk),
+    .enable    (stage_valid[0] | stage_valid[1]),
+    .scan_en   (scan_en),
+    .gated_clk (rotate_clk)
+  );
+
+  clock_gate u_gate_x_operand (
+    .clk       (clk),
+    .enable    (stage_valid[5] | stage_valid[6]),
+    .scan_en   (scan_en),
+    .gated_clk (x_operand_clk)
+  );
+
+  clock_gate u_gate_y_operand (
+    .clk       (clk),
+    .enable    (stage_valid[9] | stage_valid[10]),
+    .scan_en   (scan_en),
+    .gated_clk (y_operand_clk)
+  );
+
+  clock_gate u_gate_area_operand (
+    .clk       (clk),
+    .enable    (stage_valid[13] | stage_valid[14] | stage_valid[15]),
+    .scan_en   (scan_en),
+    .gated_clk (area_operand_clk)
+  );
+
   // STAGE 1: OFFSETS AND ANGLE DIFFERENCE
   logic signed [16:0] offset_x;
   logic signed [16:0] offset_y;
-  logic signed [14:0] s01_dx;
-  logic signed [14:0] s01_dy;
+  logic [14:0]        dx;
+  logic [14:0]        dy;
   logic [7:0]         s01_angle;
   logic [28:0]        s01_area_sum;
-  logic [13:0]        s01_kept_cos;
-  logic [13:0]        s01_kept_sin;
   logic [12:0]        s01_width;
   logic [12:0]        s01_height;
   logic [12:0]        s01_kept_width;
@@ -82,14 +115,12 @@ module iou_unit (
 
   assign offset_x = $signed({cand_box[15], cand_box[15:0]}) - $signed({kept_box[15], kept_box[15:0]});
   assign offset_y = $signed({cand_box[31], cand_box[31:16]}) - $signed({kept_box[31], kept_box[31:16]});
+  assign dx = (offset_x > OFFSET_LIMIT) ? 15'sd16383 : ((offset_x < -OFFSET_LIMIT) ? -15'sd16383 : offset_x[14:0]);
+  assign dy = (offset_y > OFFSET_LIMIT) ? 15'sd16383 : ((offset_y < -OFFSET_LIMIT) ? -15'sd16383 : offset_y[14:0]);
 
   always_ff @(posedge stage_clk[1]) begin
-    s01_dx <= (offset_x > OFFSET_LIMIT) ? 15'sd16383 : ((offset_x < -OFFSET_LIMIT) ? -15'sd16383 : offset_x[14:0]);
-    s01_dy <= (offset_y > OFFSET_LIMIT) ? 15'sd16383 : ((offset_y < -OFFSET_LIMIT) ? -15'sd16383 : offset_y[14:0]);
     s01_angle <= cand_box[127:120] - kept_box[127:120];
     s01_area_sum <= {1'b0, cand_box[91:64]} + {1'b0, kept_box[91:64]};
-    s01_kept_cos <= kept_box[105:92];
-    s01_kept_sin <= kept_box[119:106];
     s01_width <= cand_box[44:32];
     s01_height <= cand_box[60:48];
     s01_kept_width <= kept_box[44:32];
@@ -97,12 +128,14 @@ module iou_unit (
     s01_threshold <= threshold;
   end
 
-  // STAGE 2: TABLES, CENTRE PRODUCTS
+  // STAGE 2: TABLES
   logic [13:0] tangent;
   logic [13:0] cotangent;
   logic [13:0] sine;
   logic [13:0] cosine;
   logic        swap;
+  logic [12:0] width;
+  logic [12:0] height;
 
   iou_tables u_tables (
     .angle     (s01_angle[6:0]),
@@ -114,15 +147,13 @@ module iou_unit (
 
   // A quarter turn swaps the candidate's width and height.
   assign swap = s01_angle[7] ^ s01_angle[6];
+  assign width = swap ? s01_height : s01_width;
+  assign height = swap ? s01_width : s01_height;
 
   logic [13:0] s02_tangent;
   logic [13:0] s02_cotangent;
-  logic [13:0] s02_sine;
-  logic [13:0] s02_cosine;
   logic        s02_angle_zero;
   logic        s02_angle_negative;
-  logic [12:0] s02_width;
-  logic [12:0] s02_height;
   logic [28:0] s02_area_sum;
   logic [7:0]  s02_threshold;
   logic [12:0] s02_kept_width;
@@ -131,47 +162,54 @@ module iou_unit (
   always_ff @(posedge stage_clk[2]) begin
     s02_tangent <= tangent;
     s02_cotangent <= cotangent;
-    s02_sine <= sine;
-    s02_cosine <= cosine;
     s02_angle_zero <= (s01_angle[6:0] == 7'd0);
     s02_angle_negative <= s01_angle[6];
-    s02_width <= swap ? s01_height : s01_width;
-    s02_height <= swap ? s01_width : s01_height;
     s02_area_sum <= s01_area_sum;
     s02_threshold <= s01_threshold;
     s02_kept_width <= s01_kept_width;
     s02_kept_height <= s01_kept_height;
   end
 
-  // ROTATION PRODUCTS
-  // Stage 2 forms dx cos, dy sin, -dx sin, dy cos of the kept angle, stage 3
-  // reuses the same trees for w cos, w sin, h sin, h cos of the difference.
-  logic                              rotate_second;
-  logic [3:0][ROTATE_TREE-1:0]       rotate_sum;
-  logic [3:0][ROTATE_TREE-1:0]       rotate_carry;
-  logic [3:0][ROTATE_TREE-1:0]       s02_rotate_sum;
-  logic [3:0][ROTATE_TREE-1:0]       s02_rotate_carry;
-  logic [3:0][ROTATE_TREE-1:0]       s03_half_sum;
-  logic [3:0][ROTATE_TREE-1:0]       s03_half_carry;
+  // STAGES 2 AND 3: ROTATION PRODUCTS
+  // Stage 2 forms dx cos, dy sin, -dx sin, dy cos of the kept angle from the
+  // operands loaded in stage 1, stage 3 forms w cos, w sin, h sin, h cos of
+  // the difference from the operands loaded in stage 2. The cosine of the
+  // difference enters as cos - 1, a 14-bit signed value, and the size times
+  // one comes back as a shifted addend.
+  logic [3:0][14:0]            s01_rotate_a;
+  logic [3:0][13:0]            s01_rotate_b;
+  logic [3:0]                  s01_rotate_negate;
+  logic                        rotate_second;
+  logic [3:0][ROTATE_TREE-1:0] rotate_sum;
+  logic [3:0][ROTATE_TREE-1:0] rotate_carry;
+  logic [3:0][ROTATE_TREE-1:0] s02_rotate_sum;
+  logic [3:0][ROTATE_TREE-1:0] s02_rotate_carry;
+  logic [3:0][ROTATE_TREE-1:0] s03_half_sum;
+  logic [3:0][ROTATE_TREE-1:0] s03_half_carry;
 
   assign rotate_second = stage_valid[2];
 
-  // The cosine of the difference enters as cos - 1, a 14-bit signed value,
-  // with the size times one added back as a shifted addend.
   for (genvar j = 0; j < 4; j++) begin : rotate
-    logic [14:0]            first_a;
-    logic [13:0]            first_b;
-    logic [14:0]            second_a;
-    logic [13:0]            second_b;
-    logic [ROTATE_TREE-1:0] first_round;
-    logic [ROTATE_TREE-1:0] second_round;
+    localparam bit ALONG_COS = (j == 0 || j == 3);
+    logic [ROTATE_TREE-1:0] addend;
 
-    assign first_a = (j == 1 || j == 3) ? s01_dy : s01_dx;
-    assign first_b = (j == 1 || j == 2) ? s01_kept_sin : s01_kept_cos;
-    assign second_a = (j < 2) ? {2'b00, s02_width} : {2'b00, s02_height};
-    assign second_b = (j == 1 || j == 2) ? s02_sine : {!s02_cosine[13], s02_cosine[12:0]};
-    assign first_round = (j == 0 || j == 3) ? ROTATE_TREE'(1) << (CENTRE_SHIFT - 1) : '0;
-    assign second_round = (j == 1 || j == 2) ? ROTATE_TREE'(1) << (HALF_SHIFT - 1) : (ROTATE_TREE'(second_a) << 13) | (ROTATE_TREE'(1) << (HALF_SHIFT - 1));
+    always_ff @(posedge rotate_clk) begin
+      if (stage_valid[1]) begin
+        s01_rotate_a[j] <= (j < 2) ? {2'b00, width} : {2'b00, height};
+        s01_rotate_b[j] <= ALONG_COS ? {!cosine[13], cosine[12:0]} : sine;
+        s01_rotate_negate[j] <= 1'b0;
+      end else begin
+        s01_rotate_a[j] <= (j == 1 || j == 3) ? dy : dx;
+        s01_rotate_b[j] <= ALONG_COS ? kept_box[105:92] : kept_box[119:106];
+        s01_rotate_negate[j] <= (j == 2);
+      end
+    end
+
+    if (ALONG_COS) begin : unit_term
+      assign addend = rotate_second ? ((ROTATE_TREE'(s01_rotate_a[j]) << 13) | (ROTATE_TREE'(1) << (HALF_SHIFT - 1))) : ROTATE_TREE'(1) << (CENTRE_SHIFT - 1);
+    end else begin : no_unit_term
+      assign addend = rotate_second ? ROTATE_TREE'(1) << (HALF_SHIFT - 1) : '0;
+    end
 
     iou_booth_tree #(
       .PRODUCTS (1),
@@ -180,10 +218,10 @@ module iou_unit (
       .ADDENDS  (1),
       .WIDTH    (ROTATE_TREE)
     ) u_tree (
-      .multiplicand (rotate_second ? second_a : first_a),
-      .multiplier   (rotate_second ? second_b : first_b),
-      .negate       (!rotate_second && j == 2),
-      .addend       (rotate_second ? second_round : first_round),
+      .multiplicand (s01_rotate_a[j]),
+      .multiplier   (s01_rotate_b[j]),
+      .negate       (s01_rotate_negate[j]),
+      .addend       (addend),
       .sum          (rotate_sum[j]),
       .carry        (rotate_carry[j])
     );
@@ -279,7 +317,7 @@ module iou_unit (
   logic [3:0][CORNER_BITS-1:0] s06_corner_y;
   logic [3:0]                  s06_left;
   logic [3:0]                  s06_right;
-  logic [3:0][SHIFTED_BITS-1:0] s06_offset_left;
+  logic [3:0][SHIFTED_BITS-1:0] s06_x_operand;
   logic [3:0][SHIFTED_BITS-1:0] s06_offset_right;
   logic [3:0]                   x_shift;
 
@@ -323,21 +361,31 @@ module iou_unit (
       .carry (to_right_carry)
     );
 
+    logic [SHIFTED_BITS-1:0] offset_left;
+    logic [SHIFTED_BITS-1:0] offset_right;
+
     assign to_left = to_left_sum + to_left_carry;
     assign to_right = to_right_sum + to_right_carry;
+
+    if (k % 2 == 1) begin : scaled
+      assign offset_left = SHIFTED_BITS'($signed(to_left[OFFSET_BITS-1:0])) << x_shift;
+      assign offset_right = SHIFTED_BITS'($signed(to_right[OFFSET_BITS-1:0])) << x_shift;
+    end else begin : plain
+      assign offset_left = SHIFTED_BITS'($signed(to_left[OFFSET_BITS-1:0]));
+      assign offset_right = SHIFTED_BITS'($signed(to_right[OFFSET_BITS-1:0]));
+    end
 
     always_ff @(posedge stage_clk[6]) begin
       s06_corner_x[k] <= corner_x[k][CLIP_BITS-1:0];
       s06_corner_y[k] <= corner_y[k];
       s06_left[k] <= to_left[CORNER_BITS];
       s06_right[k] <= !to_right[CORNER_BITS];
-      if (k % 2 == 1) begin
-        s06_offset_left[k] <= SHIFTED_BITS'($signed(to_left[OFFSET_BITS-1:0])) << x_shift;
-        s06_offset_right[k] <= SHIFTED_BITS'($signed(to_right[OFFSET_BITS-1:0])) << x_shift;
-      end else begin
-        s06_offset_left[k] <= SHIFTED_BITS'($signed(to_left[OFFSET_BITS-1:0]));
-        s06_offset_right[k] <= SHIFTED_BITS'($signed(to_right[OFFSET_BITS-1:0]));
-      end
+      s06_offset_right[k] <= offset_right;
+    end
+
+    // Left-line offset for stage 7, then the right-line offset for stage 8.
+    always_ff @(posedge x_operand_clk) begin
+      s06_x_operand[k] <= stage_valid[6] ? s06_offset_right[k] : offset_left;
     end
   end
 
@@ -365,15 +413,12 @@ module iou_unit (
   // Each lane crosses its edge with x = -w/2 in stage 7 and x = +w/2 in
   // stage 8 on one tree. The start corner's y rides in the tree as an addend
   // above the rounding point, so the sum is the crossing itself.
-  logic                        x_second;
   logic [3:0][X_TREE-1:0]      s07_x_sum;
   logic [3:0][X_TREE-1:0]      s07_x_carry;
   logic [3:0][X_TREE-1:0]      s08_x_sum;
   logic [3:0][X_TREE-1:0]      s08_x_carry;
   logic [3:0][CORNER_BITS-1:0] s08_cross_left;
   logic [3:0][CORNER_BITS-1:0] s09_cross_right;
-
-  assign x_second = stage_valid[7];
 
   for (genvar k = 0; k < 4; k++) begin : cross_x
     localparam int WIDTH = (k % 2 == 1) ? SHIFTED_BITS : OFFSET_BITS;
@@ -385,7 +430,7 @@ module iou_unit (
     logic [X_TREE-1:0] total_left;
     logic [X_TREE-1:0] total_right;
 
-    assign offset = x_second ? s06_offset_right[k][WIDTH-1:0] : s06_offset_left[k][WIDTH-1:0];
+    assign offset = s06_x_operand[k][WIDTH-1:0];
 
     // Even lanes run along u and use -tan, odd lanes run along v and use cot.
     if (k % 2 == 0) begin : along_u
@@ -447,7 +492,7 @@ module iou_unit (
   logic [3:0]                  s10_vertical;
   logic [3:0]                  s10_joint_left;
   logic [3:0]                  s10_joint_right;
-  logic [3:0][SHIFTED_BITS-1:0] s10_offset_bottom;
+  logic [3:0][SHIFTED_BITS-1:0] s10_y_operand;
   logic [3:0][SHIFTED_BITS-1:0] s10_offset_top;
   logic [3:0]                   y_shift;
 
@@ -468,6 +513,8 @@ module iou_unit (
     logic [CORNER_BITS:0]   a_to_top;
     logic [CORNER_BITS:0]   b_to_bottom;
     logic [CORNER_BITS:0]   b_to_top;
+    logic [SHIFTED_BITS-1:0] offset_bottom;
+    logic [SHIFTED_BITS-1:0] offset_top;
 
     assign start_inside = !s06_left[k] && !s06_right[k];
     assign end_inside = !s06_left[NEXT] && !s06_right[NEXT];
@@ -483,6 +530,19 @@ module iou_unit (
     assign b_to_bottom = (CORNER_BITS + 1)'($signed(b_y)) + (CORNER_BITS + 1)'(half_height_clip);
     assign b_to_top = (CORNER_BITS + 1)'($signed(b_y)) - (CORNER_BITS + 1)'(half_height_clip);
 
+    if (k % 2 == 0) begin : scaled
+      assign offset_bottom = SHIFTED_BITS'($signed(a_to_bottom[OFFSET_BITS-1:0])) << y_shift;
+      assign offset_top = SHIFTED_BITS'($signed(a_to_top[OFFSET_BITS-1:0])) << y_shift;
+    end else begin : plain
+      assign offset_bottom = SHIFTED_BITS'($signed(a_to_bottom[OFFSET_BITS-1:0]));
+      assign offset_top = SHIFTED_BITS'($signed(a_to_top[OFFSET_BITS-1:0]));
+    end
+
+    // Bottom-line offset for stage 11, then the top-line offset for stage 12.
+    always_ff @(posedge y_operand_clk) begin
+      s10_y_operand[k] <= stage_valid[10] ? s10_offset_top[k] : offset_bottom;
+    end
+
     always_ff @(posedge stage_clk[10]) begin
       s10_a_x[k] <= a_x;
       s10_a_y[k] <= a_y[CLIP_BITS-1:0];
@@ -495,13 +555,7 @@ module iou_unit (
       s10_vertical[k] <= same_side;
       s10_joint_left[k] <= s06_left[NEXT];
       s10_joint_right[k] <= s06_right[NEXT];
-      if (k % 2 == 0) begin
-        s10_offset_bottom[k] <= SHIFTED_BITS'($signed(a_to_bottom[OFFSET_BITS-1:0])) << y_shift;
-        s10_offset_top[k] <= SHIFTED_BITS'($signed(a_to_top[OFFSET_BITS-1:0])) << y_shift;
-      end else begin
-        s10_offset_bottom[k] <= SHIFTED_BITS'($signed(a_to_bottom[OFFSET_BITS-1:0]));
-        s10_offset_top[k] <= SHIFTED_BITS'($signed(a_to_top[OFFSET_BITS-1:0]));
-      end
+      s10_offset_top[k] <= offset_top;
     end
   end
 
@@ -526,7 +580,6 @@ module iou_unit (
   end
 
   // STAGES 11 TO 13: Y SLAB CROSSINGS
-  logic                        y_second;
   logic [3:0][Y_TREE-1:0]      s11_y_sum;
   logic [3:0][Y_TREE-1:0]      s11_y_carry;
   logic [3:0][Y_TREE-1:0]      s12_y_sum;
@@ -535,7 +588,6 @@ module iou_unit (
   logic [3:0][CLIP_BITS-1:0]   s13_cross_top;
   logic [CLIP_BITS-1:0]        half_height_y;
 
-  assign y_second = stage_valid[11];
   assign half_height_y = CLIP_BITS'(s10_kept_height) << (FRAC - 5);
 
   for (genvar k = 0; k < 4; k++) begin : cross_y
@@ -548,7 +600,7 @@ module iou_unit (
     logic [Y_TREE-1:0] total_bottom;
     logic [Y_TREE-1:0] total_top;
 
-    assign offset = y_second ? s10_offset_top[k][WIDTH-1:0] : s10_offset_bottom[k][WIDTH-1:0];
+    assign offset = s10_y_operand[k][WIDTH-1:0];
 
     // Even lanes use -cot, odd lanes tan. A segment clamped onto an x line
     // is vertical and keeps its x.
@@ -604,6 +656,8 @@ module iou_unit (
   logic [VERTICAL_BITS-1:0]      vertical_sum;
   logic [VERTICAL_BITS-1:0]      vertical_carry;
   logic [VERTICAL_BITS-1:0]      s11_vertical_sum;
+  logic [VERTICAL_BITS-1:0]      s11_vertical_carry;
+  logic [VERTICAL_BITS-1:0]      s12_vertical_sum;
 
   for (genvar k = 0; k < 4; k++) begin : joint
     localparam int NEXT = (k + 1) % 4;
@@ -631,7 +685,12 @@ module iou_unit (
   );
 
   always_ff @(posedge stage_clk[11]) begin
-    s11_vertical_sum <= vertical_sum + vertical_carry;
+    s11_vertical_sum <= vertical_sum;
+    s11_vertical_carry <= vertical_carry;
+  end
+
+  always_ff @(posedge stage_clk[12]) begin
+    s12_vertical_sum <= s11_vertical_sum + s11_vertical_carry;
   end
 
   // STAGE 14: Y SLAB SELECTION, EDGE TERMS
@@ -664,49 +723,38 @@ module iou_unit (
 
   logic [28:0] s14_area_sum;
   logic [7:0]  s14_threshold;
-  logic [12:0] s14_kept_width;
 
   always_ff @(posedge stage_clk[14]) begin
     s14_area_sum <= s10_area_sum;
     s14_threshold <= s10_threshold;
-    s14_kept_width <= s10_kept_width;
   end
 
   // STAGES 15 TO 17: AREA PRODUCTS
   // 2A = w * vertical sum + sum over lanes of (xa + xb)(yb - ya), the
   // trapezoid form of the shoelace, in which clamped runs along y lines add
   // nothing. One tree takes the joint product in stage 15, lanes 0 and 1 in
-  // stage 16 and lanes 2 and 3 in stage 17, each time adding the previous
-  // carry-save pair.
-  logic                            area_first;
-  logic                            area_second;
-  logic [1:0][EDGE_BITS-1:0]       area_a;
-  logic [1:0][EDGE_BITS-1:0]       area_b;
-  logic [1:0][AREA_TREE-1:0]       area_partial;
-  logic [AREA_TREE-1:0]            area_sum;
-  logic [AREA_TREE-1:0]            area_carry;
-  logic [AREA_TREE-1:0]            s15_area_sum;
-  logic [AREA_TREE-1:0]            s15_area_carry;
-  logic [AREA_TREE-1:0]            s16_area_sum;
-  logic [AREA_TREE-1:0]            s16_area_carry;
-  logic [AREA_TREE-1:0]            s17_area_sum;
-  logic [AREA_TREE-1:0]            s17_area_carry;
+  // stage 16 and lanes 2 and 3 in stage 17.
+  logic [1:0][EDGE_BITS-1:0] s14_area_a;
+  logic [1:0][EDGE_BITS-1:0] s14_area_b;
+  logic [AREA_TREE-1:0]      area_sum;
+  logic [AREA_TREE-1:0]      area_carry;
+  logic [AREA_TREE-1:0]      s15_area_sum;
+  logic [AREA_TREE-1:0]      s15_area_carry;
+  logic [AREA_TREE-1:0]      s16_area_sum;
+  logic [AREA_TREE-1:0]      s16_area_carry;
+  logic [AREA_TREE-1:0]      s17_area_sum;
+  logic [AREA_TREE-1:0]      s17_area_carry;
 
-  assign area_first = stage_valid[15];
-  assign area_second = stage_valid[16];
-
-  always_comb begin
-    area_a = {s14_edge_x[1], s14_edge_x[0]};
-    area_b = {s14_edge_y[1], s14_edge_y[0]};
-    area_partial = {s15_area_sum, s15_area_carry};
-    if (area_second) begin
-      area_a = {s14_edge_x[3], s14_edge_x[2]};
-      area_b = {s14_edge_y[3], s14_edge_y[2]};
-      area_partial = {s16_area_sum, s16_area_carry};
-    end else if (!area_first) begin
-      area_a = {EDGE_BITS'(0), EDGE_BITS'({s14_kept_width, (FRAC - 4)'(0)})};
-      area_b = {EDGE_BITS'(0), s11_vertical_sum};
-      area_partial = '0;
+  always_ff @(posedge area_operand_clk) begin
+    if (stage_valid[15]) begin
+      s14_area_a <= {s14_edge_x[3], s14_edge_x[2]};
+      s14_area_b <= {s14_edge_y[3], s14_edge_y[2]};
+    end else if (stage_valid[14]) begin
+      s14_area_a <= {s14_edge_x[1], s14_edge_x[0]};
+      s14_area_b <= {s14_edge_y[1], s14_edge_y[0]};
+    end else begin
+      s14_area_a <= {EDGE_BITS'(0), EDGE_BITS'({s10_kept_width, (FRAC - 4)'(0)})};
+      s14_area_b <= {EDGE_BITS'(0), s12_vertical_sum};
     end
   end
 
@@ -714,13 +762,13 @@ module iou_unit (
     .PRODUCTS (2),
     .A_WIDTH  (EDGE_BITS),
     .B_WIDTH  (EDGE_BITS),
-    .ADDENDS  (2),
+    .ADDENDS  (1),
     .WIDTH    (AREA_TREE)
   ) u_area (
-    .multiplicand (area_a),
-    .multiplier   (area_b),
+    .multiplicand (s14_area_a),
+    .multiplier   (s14_area_b),
     .negate       (2'b00),
-    .addend       (area_partial),
+    .addend       ('0),
     .sum          (area_sum),
     .carry        (area_carry)
   );
@@ -741,12 +789,23 @@ module iou_unit (
   end
 
   // STAGE 18: INTERSECTION
+  logic [AREA_TREE-1:0]         double_area_sum;
+  logic [AREA_TREE-1:0]         double_area_carry;
   logic [AREA_TREE-1:0]         double_area;
   logic [INTERSECTION_BITS-1:0] s18_intersection;
   logic [28:0]                  s18_area_sum;
   logic [7:0]                   s18_threshold;
 
-  assign double_area = s17_area_sum + s17_area_carry;
+  iou_carry_save #(
+    .ROWS  (6),
+    .WIDTH (AREA_TREE)
+  ) u_double_area (
+    .row   ({s15_area_sum, s15_area_carry, s16_area_sum, s16_area_carry, s17_area_sum, s17_area_carry}),
+    .sum   (double_area_sum),
+    .carry (double_area_carry)
+  );
+
+  assign double_area = double_area_sum + double_area_carry;
 
   // Rounding can leave a sliver of negative area, which counts as none.
   always_ff @(posedge stage_clk[18]) begin

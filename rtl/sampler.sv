@@ -28,7 +28,7 @@ module sampler
   localparam int POS_W = 29;               // Q13.16 pixels
   localparam int FIFO_DEPTH = LANES <= 2 ? 8 : 16;
   localparam int FILL_W = $clog2(FIFO_DEPTH) + 1;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 3;
 
   logic                           tile_free;
   logic                           box_valid;

@@ -32,7 +32,6 @@ package shad_rroi_pkg;
   localparam logic [7:0] ADDR_GAIN      = 8'h10;
   localparam logic [7:0] ADDR_CONFIG    = 8'h14;
   localparam logic [7:0] ADDR_FRAMES    = 8'h18;
-  localparam logic [7:0] ADDR_KEPT      = 8'h1C;
   localparam logic [7:0] ADDR_ID        = 8'h3C;
 
   localparam logic [31:0] BLOCK_ID = 32'h5352_0100;

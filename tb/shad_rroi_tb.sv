@@ -488,6 +488,7 @@ module shad_rroi_tb;
         run_allowed = 1'b0;
         run_confirmed = 1'b0;
         core_reset_e4_time = $realtime;
+        core_reset_release_time = 1.0e12;
         frames_done = 0;
         checks_on = 1'b1;
       end
@@ -832,6 +833,12 @@ module shad_rroi_tb;
     if (cfg_checks_on && cfg_rst_n && cfg_reset_edges > 4) begin
       if (cfg_ack && !cfg_ack_previous && !cfg_req_previous)
         fail("cfg_ack rose with no request pending");
+      // The core-side acknowledge behind a rise seen now went high 10 to 20 ns ago, after
+      // two or three cfg_clk flops, and must not have done so while the core was in reset.
+      if (cfg_ack && !cfg_ack_previous && $realtime - 20.0 >= core_reset_e4_time &&
+          $realtime - 10.0 <= core_reset_release_time + 2.0 * period_ns)
+        fail($sformatf("cfg_ack rose while the core was held in reset (from %0.3f to %0.3f ns)",
+                       core_reset_e4_time, core_reset_release_time));
       if (cfg_ack && cfg_ack_previous && cfg_rdata !== cfg_rdata_previous)
         fail($sformatf("cfg_rdata changed from 0x%08h to 0x%08h while cfg_ack was high", cfg_rdata_previous, cfg_rdata));
       if (!cfg_ack && cfg_ack_previous && cfg_req_previous && !core_reset_near)
@@ -1307,13 +1314,15 @@ module shad_rroi_tb;
     int aborted;
     int accesses;
     int access_cycles;
+    int points;
+    int k;
+    int edges;
     real phase;
     string label;
 
     load_case("small");
     power_on_reset();
     reg_read(ADDR_CONFIG, config_value);
-    label = kind == RESET_CORE ? "rst_n" : kind == RESET_CFG ? "cfg_rst_n" : "rst_n and cfg_rst_n";
     phase = 0.2 + 0.8 * real'(seed % 4);
 
     reg_write(ADDR_THRESHOLD, 32'h11);
@@ -1322,8 +1331,13 @@ module shad_rroi_tb;
     access_cycles = int'((cfg_idle_edge - cfg_req_time) / 5.0 + 0.5);
     note($sformatf("one write takes %0d cfg_clk cycles from request to idle", access_cycles));
 
-    for (int k = 0; k <= access_cycles + 1; k++) begin
-      value = 32'h40 + k;
+    // every cycle at the minimum length, then a few long core resets
+    points = access_cycles + 2 + (kind == RESET_CFG ? 0 : 3);
+    for (int point = 0; point < points; point++) begin
+      k = point <= access_cycles + 1 ? point : point - access_cycles - 2;
+      edges = point <= access_cycles + 1 ? 4 : 40;
+      label = kind == RESET_CFG ? "cfg_rst_n" : $sformatf("%0s of %0d cycles", kind == RESET_CORE ? "rst_n" : "rst_n and cfg_rst_n", edges);
+      value = 32'h40 + point;
       reg_write(ADDR_CTRL, 32'h1);
       reg_write(ADDR_GROUPS, 32'h05);
       reg_write(ADDR_GAIN, 32'h0321);
@@ -1355,7 +1369,7 @@ module shad_rroi_tb;
             if (kind == RESET_BOTH) cfg_rst_n = 1'b0;
             fork
               begin
-                #(4 * period_ns);
+                #(edges * period_ns);
                 rst_n = 1'b1;
               end
               if (kind == RESET_BOTH) begin

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write the sampler unit cases into tests/cases/sampler/ from model/sampler.py."""
-
 import argparse
 import math
 import os

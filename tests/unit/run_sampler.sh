@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Builds the sampler unit testbench with Verilator and runs its cases.
-# With a lane count as argument, the package and the cases are copied into the
-# build folder with that count, and the committed cases are left alone.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,6 +6,7 @@ package=$root/rtl/shad_rroi_pkg.sv
 cases=$root/tests/cases/sampler
 work=${SAMPLER_BUILD:-$root/build/sampler/unit}
 
+# Another lane count builds from a copy of the package, with its own cases.
 if [ $# -gt 0 ]; then
   work=$work/lanes$1
   mkdir -p "$work"

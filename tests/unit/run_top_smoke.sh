@@ -21,6 +21,6 @@ verilator --binary --timing -j 0 \
   -o top_smoke_tb \
   "${design[@]}" \
   "$root"/tb/models/*.sv \
-  "$root/tests/unit/top_smoke_tb.sv" > "$work/build.log"
+  "$root/tests/unit/top_smoke_tb.sv" > "$work/build.log" 2>&1 || { tail -n 30 "$work/build.log"; exit 1; }
 
 "$work/obj/top_smoke_tb" +case="$root/tests/cases/$case_name" "$@"

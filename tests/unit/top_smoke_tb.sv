@@ -249,8 +249,8 @@ module top_smoke_tb;
     logic [31:0] value;
     int cycles;
     repeat (6) @(posedge cfg_clk);
-    cfg_rst_n <= 1'b1;
-    rst_n <= 1'b1;
+    cfg_rst_n = 1'b1;
+    rst_n = 1'b1;
 
     cycles = 0;
     while ((kept_seen < kept_count || crop_seen < crop_count || !boxes_done) && cycles < TIMEOUT_CYCLES) begin
