@@ -64,7 +64,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed",
+      "+test=mixed +backpressure +seed=1",
+      "+test=small +backpressure +seed=2",
+      "+test=registers",
+      "+test=reset_core +seed=3",
+      "+test=reset_core +backpressure +seed=4",
+      "+test=reset_both +seed=5",
+      "+test=reset_cfg +backpressure +seed=6",
+      "+test=sweep_core +seed=7",
+      "+test=sweep_cfg +seed=8",
+      "+test=sweep_both +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -87,7 +87,7 @@ def workload_case():
         words.append(beat_for_box(rng, *random_geometry(rng), score))
         score -= 1
     tiles = [random_tile(rng) for _ in range(8)]
-    return [frame(words, threshold, 8, 0x0100)], tiles
+    return [frame(words, threshold, 8, 0x00D3)], tiles
 
 
 def mixed_case():
@@ -129,7 +129,7 @@ def mixed_case():
     # short lists with back-to-back kept candidates, far apart
     words = [exact_beat(8 * 16 + 24 * 16 * (i % 3), 8 * 16 + 16 * 16 * (i // 3), 6 * 16, 5 * 16,
                         rng.randrange(256), 900 - i) for i in range(6)]
-    frames.append(frame(words, 128, 2, 0x0200))
+    frames.append(frame(words, 128, 2, 0x02C7))
 
     # decoder extremes: saturated centres, clamped sizes, angle wrap
     words = [
@@ -154,7 +154,7 @@ def small_case():
     frames.append(frame(words, 128, 1, 0x0100))
     words = [beat_for_box(rng, *random_geometry(rng, 6, 16), 3000 - i) for i in range(3)]
     words.insert(1, 0)
-    frames.append(frame(words, 64, 2, 0x0180))
+    frames.append(frame(words, 64, 2, 0x01B9))
     frames.append(frame([0], 128, 1, 0x0100))
     tiles = [random_tile(rng) for _ in range(4)]
     return frames, tiles

@@ -1238,6 +1238,7 @@ module shad_rroi_tb;
   task automatic run_reset_core(int kind);
     int frame;
     int target;
+    int mode;
 
     load_case("small");
     power_on_reset();
@@ -1251,8 +1252,13 @@ module shad_rroi_tb;
     start_traffic(1'b1);
     target = frame_crop_start[frame] + pick(0, frame_crop_end[frame] - frame_crop_start[frame] - 2);
     wait (crop_seen > target);
-    repeat (pick(0, 8)) @(posedge clk);
+    mode = crop_ready_mode;
+    crop_ready_mode = READY_LOW;
+    for (int i = 0; i < 500 && !crop_tvalid; i++) @(posedge clk);
+    if (!crop_tvalid) note("no crop beat waiting at the output when the reset started");
+    repeat (pick(0, 3)) @(posedge clk);
     reset_in_traffic(kind);
+    crop_ready_mode = mode;
     run_sequence(0);
 
     // in suppression, with the frame's later beats still to come
@@ -1261,10 +1267,15 @@ module shad_rroi_tb;
     begin_sequence(frame_total - 1);
     start_traffic(1'b1);
     wait (box_seen >= frame_box_first[frame] + 1);
+    mode = kept_ready_mode;
+    kept_ready_mode = READY_LOW;
+    for (int i = 0; i < 200 && !kept_tvalid; i++) @(posedge clk);
+    if (!kept_tvalid) note("no kept beat waiting at the output when the reset started");
     repeat (pick(0, 2)) @(posedge clk);
     if (box_seen >= frame_box_first[frame] + frame_box_count[frame])
       note("the frame closed before the reset, so this reset fell after suppression");
     reset_in_traffic(kind);
+    kept_ready_mode = mode;
     run_sequence(0);
 
     run_sequence(frame_total - 1);
@@ -1313,6 +1324,7 @@ module shad_rroi_tb;
     logic [31:0] seen;
     int aborted;
     int accesses;
+    bit reset_started;
     int access_cycles;
     int points;
     int k;
@@ -1331,10 +1343,11 @@ module shad_rroi_tb;
     access_cycles = int'((cfg_idle_edge - cfg_req_time) / 5.0 + 0.5);
     note($sformatf("one write takes %0d cfg_clk cycles from request to idle", access_cycles));
 
-    // every cycle at the minimum length, then a few long core resets
-    points = access_cycles + 2 + (kind == RESET_CFG ? 0 : 3);
+    // Every cycle at the minimum length, then long core resets that start up to two cycles
+    // before the request (negative k), so the request arrives while the core is held in reset.
+    points = access_cycles + 2 + (kind == RESET_CFG ? 0 : 4);
     for (int point = 0; point < points; point++) begin
-      k = point <= access_cycles + 1 ? point : point - access_cycles - 2;
+      k = point <= access_cycles + 1 ? point : point - access_cycles - 4;
       edges = point <= access_cycles + 1 ? 4 : 40;
       label = kind == RESET_CFG ? "cfg_rst_n" : $sformatf("%0s of %0d cycles", kind == RESET_CORE ? "rst_n" : "rst_n and cfg_rst_n", edges);
       value = 32'h40 + point;
@@ -1344,10 +1357,15 @@ module shad_rroi_tb;
       reg_write(ADDR_THRESHOLD, 32'h11);
       aborted = 0;
       accesses = cfg_accesses;
+      reset_started = 1'b0;
       fork
         begin
           logic [31:0] unused;
           bit served;
+          if (k < 0) begin
+            wait (reset_started);
+            #(-k * 5.0);
+          end
           do begin
             cfg_access(1'b1, ADDR_THRESHOLD, value, unused, served);
             if (!served) aborted++;
@@ -1355,12 +1373,14 @@ module shad_rroi_tb;
           ack_time = cfg_ack_time;
         end
         begin
-          wait (cfg_accesses > accesses);
-          request_time = cfg_req_time;
-          #(k * 5.0 + phase);
+          if (k >= 0) begin
+            wait (cfg_accesses > accesses);
+            #(k * 5.0 + phase);
+          end
           @(posedge clk);
           #(reset_fraction() * period_ns);
           reset_time = $realtime;
+          reset_started = 1'b1;
           if (kind == RESET_CFG) begin
             pulse_cfg_reset();
           end else begin
@@ -1381,6 +1401,7 @@ module shad_rroi_tb;
           end
         end
       join
+      request_time = cfg_req_time;
       if (kind != RESET_CFG) repeat (8) @(posedge clk);
 
       reg_read(ADDR_THRESHOLD, seen);
