@@ -2,7 +2,7 @@
 package shad_rroi_pkg;
 
   // SIZING
-  localparam int LANES = 2;               // sampler lanes, 1 to 4
+  localparam int LANES = 1;               // sampler lanes, 1 to 4
 
   // KEPT LIST
   localparam int KEPT_DEPTH = 128;
