@@ -1,11 +1,12 @@
 """Writes the test cases in tests/cases/ from the reference model."""
 
 import argparse
+import math
 import pathlib
 import random
 
 from decoder import EXP_TABLE, decode, pack_beat
-from iou import iou_decide
+from iou import iou_decide, iou_trace
 from shad_rroi_model import KEPT_CAPACITY, TILE_BEATS, run_case
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -90,6 +91,39 @@ def workload_case():
     return [frame(words, threshold, 8, 0x00D3)], tiles
 
 
+def edge_frame(rng, threshold, pairs=8):
+    """Anchors far apart, then one candidate each whose IoU sits just above or below the threshold."""
+    anchors = []
+    for i in range(pairs):
+        geometry = (-900 * 16 + 100 * 16 * i, 600 * 16, rng.randint(8 * 16, 30 * 16),
+                    rng.randint(8 * 16, 30 * 16), rng.randrange(256))
+        anchors.append(geometry)
+    words = [exact_beat(*geometry, 3000 - i) for i, geometry in enumerate(anchors)]
+    for i, geometry in enumerate(anchors):
+        kept = decode(exact_beat(*geometry, 1))
+        cx, cy, w, h, angle = jitter(rng, geometry, shift=0, scale=0.04, turn=2)
+        direction = rng.uniform(0, 6.283)
+        dx, dy = math.cos(direction), math.sin(direction)
+
+        def shifted(distance):
+            return (cx + round(dx * distance), cy + round(dy * distance), w, h, angle)
+
+        def margin(distance):
+            return iou_trace(decode(exact_beat(*shifted(distance), 1)), kept, threshold)["margin"]
+
+        # bisection on the shift, down to one sixteenth of a pixel
+        low, high = 0, w + h
+        if margin(low) <= 0:
+            continue
+        while high - low > 1:
+            middle = (low + high) // 2
+            if margin(middle) > 0:
+                low = middle
+            else:
+                high = middle
+        words.append(exact_beat(*shifted(low if i % 2 == 0 else high), 2000 - i))
+    return frame(words, threshold, 0, 0x0100)
+
 def mixed_case():
     rng = random.Random(2)
     frames = []
@@ -139,6 +173,10 @@ def mixed_case():
         pack_beat(0x0300, 0x0100, 0x0100, 0x0080, 255, 5, -5, 33, 31, 1, 500),
     ]
     frames.append(frame(words, 200, 1, 0x0100))
+
+    # pairs whose decision hangs on the last bits of the intersection
+    for threshold in (77, 128, 203):
+        frames.append(edge_frame(rng, threshold))
 
     tiles = [random_tile(rng) for _ in range(sum(f["groups"] for f in frames))]
     return frames, tiles
