@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 17,
     "plusargs": [
       "+test=workload",
       "+test=mixed",
@@ -76,7 +76,8 @@
       "+test=sweep_core +seed=7",
       "+test=sweep_cfg +seed=8",
       "+test=sweep_both +seed=9"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/shad_rroi_model.py",

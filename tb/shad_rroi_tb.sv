@@ -216,11 +216,13 @@ module shad_rroi_tb;
   logic [7:0]  frame_groups [MAX_FRAMES];
   logic [15:0] frame_gain [MAX_FRAMES];
 
-  function automatic void case_error(string message);
+  // $finish takes effect at the end of the time step, so the caller is parked until then.
+  task automatic case_error(string message);
     $display("BENCH FAIL: case %s: %s", case_name, message);
     errors++;
     report_and_finish();
-  endfunction
+    #1;
+  endtask
 
   task automatic load_case(string name);
     string dir;
@@ -480,7 +482,7 @@ module shad_rroi_tb;
 
     cycle++;
 
-    // core reset edges, counted from the first edge that samples rst_n low
+    // edges since rst_n was sampled low
     if (!rst_n) begin
       reset_low_edges++;
       if (reset_low_edges == 4) begin
@@ -531,7 +533,7 @@ module shad_rroi_tb;
         end
       end
 
-      // next frame held off until the closed frame has sent everything
+      // closed frame holds off the next
       if (box_tready && frame_closed >= 0 && frame_closed == frame_started &&
           (kept_seen < frame_kept_end[frame_closed] || crop_seen < frame_crop_end[frame_closed]))
         fail($sformatf("box_tready high after frame %0d closed, with %0d of %0d kept beats and %0d of %0d crop beats sent",
@@ -556,7 +558,7 @@ module shad_rroi_tb;
         moved = 1'b1;
       end
 
-      // a single tile buffer: at most one tile ahead of the current frame's passes
+      // The single tile buffer lets at most one tile run ahead of the current frame's passes.
       held_tiles = (frame_started < 0) ? 1 : frame_tile_end[frame_started] + 1;
       if (feat_seen > held_tiles * TILE_BEATS)
         fail($sformatf("feature beat %0d accepted with frame %0d current, more than one tile ahead of its passes",
@@ -837,8 +839,8 @@ module shad_rroi_tb;
       // two or three cfg_clk flops, and must not have done so while the core was in reset.
       if (cfg_ack && !cfg_ack_previous && $realtime - 20.0 >= core_reset_e4_time &&
           $realtime - 10.0 <= core_reset_release_time + 2.0 * period_ns)
-        fail($sformatf("cfg_ack rose while the core was held in reset (from %0.3f to %0.3f ns)",
-                       core_reset_e4_time, core_reset_release_time));
+        fail($sformatf("cfg_ack rose while the core was held in reset (from %0.3f ns%0s)", core_reset_e4_time,
+                       rst_n ? $sformatf(" to %0.3f ns", core_reset_release_time) : ""));
       if (cfg_ack && cfg_ack_previous && cfg_rdata !== cfg_rdata_previous)
         fail($sformatf("cfg_rdata changed from 0x%08h to 0x%08h while cfg_ack was high", cfg_rdata_previous, cfg_rdata));
       if (!cfg_ack && cfg_ack_previous && cfg_req_previous && !core_reset_near)
@@ -973,7 +975,7 @@ module shad_rroi_tb;
     resets_applied++;
   endtask
 
-  // Stops the drivers, resets, and checks that nothing is left running.
+  // Stops the drivers at the reset and expects every register to read its reset value.
   task automatic reset_in_traffic(int kind);
     programmer_hold = 1'b1;
     while (cfg_lock) @(posedge cfg_clk);
@@ -1073,9 +1075,9 @@ module shad_rroi_tb;
       fail($sformatf("workload timing not measurable: K=%0d groups=%0d end record %0d, pass 0 end %0d, frame end %0d",
                      boxes, groups, end_record_cycle, pass_end_cycle, frame_end_cycle));
     end else begin
-      $display("FIGURE crop_cycles %0d", (pass_end_cycle - end_record_cycle + boxes - 1) / boxes);
+      $display("FIGURE crop_cycles %0d", (pass_end_cycle - end_record_cycle + longint'(boxes) - 1) / longint'(boxes));
       $display("FIGURE frame_crop_cycles %0d",
-               (frame_end_cycle - end_record_cycle + boxes * groups - 1) / (boxes * groups));
+               (frame_end_cycle - end_record_cycle + longint'(boxes * groups) - 1) / longint'(boxes * groups));
       $display("FIGURE cycles %0d", frame_end_cycle - first_box_cycle + 1);
     end
   endtask
@@ -1092,17 +1094,17 @@ module shad_rroi_tb;
 
   task automatic run_registers();
     logic [31:0] patterns [6];
-    logic [31:0] value;
     logic [7:0]  unaligned [6];
     int          back_to_back;
-    int          status_frame;
     int          run_frame;
     int          boxes;
+    int          boxes_before;
+    int          features_before;
 
     load_case("small");
     power_on_reset();
     reg_read(ADDR_CONFIG, config_value);
-    if (config_value[2:0] < 1 || config_value[2:0] > 4 || config_value[15:8] != KEPT_CAPACITY ||
+    if (config_value[2:0] < 1 || config_value[2:0] > 4 || config_value[15:8] != 8'(KEPT_CAPACITY) ||
         config_value[31:16] != 0 || config_value[7:3] != 0)
       fail($sformatf("CONFIG reads 0x%08h, expected 1 to 4 lanes and a capacity of 128", config_value));
     expect_reset_values("after power-on reset");
@@ -1146,7 +1148,7 @@ module shad_rroi_tb;
     // unmapped addresses read 0 and ignore writes
     unaligned = '{8'h01, 8'h02, 8'h03, 8'h09, 8'h0E, 8'h3F};
     for (int address = 0; address < 256; address += 4) begin
-      if (address <= 8'h18 || address == 8'h3C) continue;
+      if (address <= 'h18 || address == 'h3C) continue;
       reg_write(8'(address), 32'hFFFF_FFFF);
       reg_expect(8'(address), 32'h0, '1, "unmapped address");
     end
@@ -1172,10 +1174,7 @@ module shad_rroi_tb;
       fail($sformatf("bench error: %0d of 8 accesses went back to back", cfg_back_to_back - back_to_back));
 
     // STATUS and FRAMES over the frames of the small case
-    status_frame = -1;
-    for (int f = 0; f < frame_total && status_frame < 0; f++)
-      if (frame_kept_boxes[f] > 0 && frame_groups[f] > 0) status_frame = f;
-    if (status_frame != 0)
+    if (frame_kept_boxes[0] == 0 || frame_groups[0] == 0)
       case_error("the small case must start with a frame that has kept boxes and a crop pass");
     boxes = frame_kept_boxes[0];
     run_frame = -1;
@@ -1199,8 +1198,9 @@ module shad_rroi_tb;
     if (feat_tready) fail("feat_tready high with a complete tile held and no pass");
     reg_expect(ADDR_STATUS, 32'h4, '1, "STATUS with a complete tile and no frame");
 
-    // frame 0 stalled in its crop phase
+    // frame 0 finishes with RUN cleared after its last beat, stalled first in its crop phase
     drive_boxes(0, frame_box_count[0]);
+    reg_write(ADDR_CTRL, 32'h0);
     wait (kept_seen >= frame_kept_end[0]);
     repeat (2000) begin
       @(posedge clk);
@@ -1210,13 +1210,17 @@ module shad_rroi_tb;
     reg_expect(ADDR_STATUS, (boxes << 8) | 32'h3, 32'h0000_FF03, "STATUS in frame 0's crop phase");
     reg_expect(ADDR_FRAMES, 32'h0, '1, "FRAMES during frame 0");
     crop_ready_mode = READY_HIGH;
-    drive_tiles(TILE_BEATS, frame_tile_end[0] * TILE_BEATS);
+    if (frame_groups[0] > 1) begin
+      reg_write(ADDR_CTRL, 32'h1);
+      drive_tiles(TILE_BEATS, frame_tile_end[0] * TILE_BEATS);
+    end
     wait (crop_seen >= frame_crop_end[0]);
     repeat (50) @(posedge clk);
     reg_expect(ADDR_STATUS, boxes << 8, '1, "STATUS after frame 0 with no tile offered");
     reg_expect(ADDR_FRAMES, 32'h1, '1, "FRAMES after frame 0");
+    reg_write(ADDR_CTRL, 32'h1);
 
-    // RUN cleared after the first beat of a frame stops both inputs, and the frame still completes
+    // RUN cleared inside a frame
     fork
       drive_tiles(frame_tile_end[0] * TILE_BEATS, seq_feat_total);
     join_none
@@ -1225,11 +1229,12 @@ module shad_rroi_tb;
     fork
       drive_boxes(frame_box_first[run_frame] + 1, box_total);
     join_none
-    boxes = box_seen;
-    value = feat_seen;
+    boxes_before = box_seen;
+    features_before = feat_seen;
     repeat (200) @(posedge clk);
-    if (box_seen != boxes || feat_seen != int'(value))
-      fail($sformatf("%0d box and %0d feature beats accepted after RUN was cleared", box_seen - boxes, feat_seen - int'(value)));
+    if (box_seen != boxes_before || feat_seen != features_before)
+      fail($sformatf("%0d box and %0d feature beats accepted after RUN was cleared",
+                     box_seen - boxes_before, feat_seen - features_before));
     reg_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS busy with RUN cleared in a frame");
     reg_write(ADDR_CTRL, 32'h1);
     finish_sequence();
@@ -1261,7 +1266,7 @@ module shad_rroi_tb;
     crop_ready_mode = mode;
     run_sequence(0);
 
-    // in suppression, with the frame's later beats still to come
+    // in suppression
     frame = 0;
     while (frame < frame_total - 1 && frame_box_count[frame] < 3) frame++;
     begin_sequence(frame_total - 1);
@@ -1292,7 +1297,7 @@ module shad_rroi_tb;
     begin_sequence(frame_total - 1);
     start_traffic(1'b1);
 
-    // during the register writes that follow frame 0's first beat
+    // during frame 1's register writes
     wait (frame_started >= 0);
     @(posedge cfg_req);
     repeat (pick(0, 4)) @(posedge cfg_clk);
@@ -1300,7 +1305,7 @@ module shad_rroi_tb;
     note($sformatf("register-port reset at %0.3f ns, request %0s", $realtime, cfg_req ? "high" : "low"));
     pulse_cfg_reset();
 
-    // in a crop pass with the port idle, then a request in the first cycle after release
+    // idle port in a crop pass
     target = pick(1, frame_crop_end[0] - 1);
     wait (crop_seen >= target);
     programmer_hold = 1'b1;

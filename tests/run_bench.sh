@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Builds the top-level testbench with Verilator and runs every entry of RUNS.
-# Usage: tests/run_bench.sh [RUN_FILTER...]   (a filter is a substring of the plusargs)
-# DESIGN_FILES replaces the RTL file list, EXTRA_PLUSARGS is added to every run.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -22,7 +19,10 @@ RUNS=(
 PERIOD_NS=1.0
 BUILD=build/tb
 TB_FILES=(tb/shad_rroi_tb.sv)
+mkdir -p "$BUILD/logs"
 
+# BUILD
+# DESIGN_FILES can replace the RTL list, for example with a netlist and its cell models.
 if [ -n "${DESIGN_FILES:-}" ]; then
   read -r -a design <<< "$DESIGN_FILES"
 else
@@ -33,24 +33,8 @@ else
   design+=(tb/models/*.sv)
 fi
 
-mkdir -p "$BUILD/logs"
-
-# BENCH ENTRY DRAFT
-{
-  printf '{\n  "top": "shad_rroi_tb",\n  "files": ['
-  sep=""
-  for file in "${TB_FILES[@]}"; do printf '%s"%s"' "$sep" "$file"; sep=", "; done
-  printf '],\n  "inc": [],\n  "data": ["tests/cases"],\n  "seconds": 40,\n  "plusargs": [\n'
-  for i in "${!RUNS[@]}"; do
-    sep=","; [ "$i" -eq $((${#RUNS[@]} - 1)) ] && sep=""
-    printf '    "%s"%s\n' "${RUNS[$i]}" "$sep"
-  done
-  printf '  ]\n}\n'
-} > "$BUILD/bench_entry.json"
-
-# BUILD
 echo "building with ${#design[@]} design files"
-if ! verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module shad_rroi_tb -Mdir "$BUILD/obj" \
     "${design[@]}" "${TB_FILES[@]}" > "$BUILD/logs/build.log" 2>&1; then
   tail -n 30 "$BUILD/logs/build.log"
@@ -59,8 +43,10 @@ if ! verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style \
 fi
 
 # RUNS
+# Arguments pick the runs whose plusargs contain them; EXTRA_PLUSARGS goes to every run.
 failed=0
-total_start=$(date +%s.%N)
+ran=0
+total=0
 for run in "${RUNS[@]}"; do
   if [ $# -gt 0 ]; then
     selected=0
@@ -74,6 +60,9 @@ for run in "${RUNS[@]}"; do
   "$BUILD/obj/Vshad_rroi_tb" $run ${EXTRA_PLUSARGS:-} "+period_ns=$PERIOD_NS" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  ran=$((ran + 1))
+
   # Verilator's own closing lines start with "- "
   last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)
   verdict=pass
@@ -82,14 +71,32 @@ for run in "${RUNS[@]}"; do
     verdict=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-45s %-5s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$last"
+  printf '%-40s %-5s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$last"
   grep '^FIGURE' "$log" | sed 's/^/    /'
 done
-total=$(echo "$(date +%s.%N) - $total_start" | bc)
-printf 'total run time %.2f s\n' "$total"
+printf 'total run time %.2f s for %d runs\n' "$total" "$ran"
+
+# BENCH ENTRY DRAFT
+# Written only after the whole list ran, so that its time budget is a measured one.
+if [ "$ran" -eq "${#RUNS[@]}" ] && [ -z "${DESIGN_FILES:-}${EXTRA_PLUSARGS:-}" ]; then
+  budget=$(echo "$total * 2 + 1" | bc | cut -d. -f1)
+  [ "$budget" -gt 40 ] && budget=40
+  {
+    printf '{\n  "top": "shad_rroi_tb",\n  "files": ['
+    sep=""
+    for file in "${TB_FILES[@]}"; do printf '%s"%s"' "$sep" "$file"; sep=", "; done
+    printf '],\n  "inc": [],\n  "data": ["tests/cases"],\n  "timescale": "1ns/1ps",\n  "seconds": %s,\n  "plusargs": [\n' "$budget"
+    for i in "${!RUNS[@]}"; do
+      sep=","
+      [ "$i" -eq $((${#RUNS[@]} - 1)) ] && sep=""
+      printf '    "%s"%s\n' "${RUNS[$i]}" "$sep"
+    done
+    printf '  ]\n}\n'
+  } > "$BUILD/bench_entry.json"
+fi
 
 if [ "$failed" -ne 0 ]; then
-  echo "$failed runs failed"
+  echo "$failed of $ran runs failed"
   exit 1
 fi
-echo "all runs passed"
+echo "all $ran runs passed"
