@@ -1,5 +1,3 @@
-"""Write rtl/iou_tables.sv from the tables of the IoU model."""
-
 import argparse
 import pathlib
 

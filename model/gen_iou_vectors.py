@@ -1,5 +1,3 @@
-"""Write the IoU unit test vectors into tests/cases/iou/."""
-
 import argparse
 import pathlib
 
@@ -81,6 +79,26 @@ def random_pairs(rng, count):
     return pairs
 
 
+def full_range_box(rng, around=None):
+    """Any legal field values: centres over the whole Q12.4 range, sizes up to 0x1FFF."""
+    if around is None:
+        cx, cy = (int(v) for v in rng.integers(-0x8000, 0x8000, 2))
+    else:
+        cx = max(-0x8000, min(0x7FFF, around["cx"] + int(rng.integers(-0x2000, 0x2001))))
+        cy = max(-0x8000, min(0x7FFF, around["cy"] + int(rng.integers(-0x2000, 0x2001))))
+    w, h = (int(v) for v in rng.integers(0, 0x2000, 2))
+    return make_box(cx, cy, w, h, int(rng.integers(0, 256)))
+
+
+def full_range_pairs(rng, count):
+    pairs = []
+    for i in range(count):
+        kept = full_range_box(rng)
+        cand = full_range_box(rng, None if i % 4 == 0 else kept)
+        pairs.append((cand, kept))
+    return pairs
+
+
 def gap_for(rng, index, total):
     """Back-to-back pairs first, then irregular gaps, with a few long idles."""
     if index < total // 3:
@@ -95,6 +113,7 @@ def main():
     here = pathlib.Path(__file__).resolve().parent
     parser.add_argument("--out", default=str(here.parent / "tests" / "cases" / "iou"))
     parser.add_argument("--random", type=int, default=12000)
+    parser.add_argument("--full-range", type=int, default=3000)
     parser.add_argument("--seed", type=int, default=7)
     args = parser.parse_args()
 
@@ -103,7 +122,7 @@ def main():
     for cand, kept in corner_cases():
         for threshold in THRESHOLDS:
             vectors.append((cand, kept, threshold))
-    for cand, kept in random_pairs(rng, args.random):
+    for cand, kept in random_pairs(rng, args.random) + full_range_pairs(rng, args.full_range):
         threshold = int(rng.choice(THRESHOLDS)) if rng.random() < 0.5 else int(rng.integers(0, 256))
         vectors.append((cand, kept, threshold))
 

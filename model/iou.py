@@ -1,12 +1,10 @@
-"""Bit-exact model of the rotated-IoU unit and its floating-point reference."""
-
 import math
 
 import numpy as np
 
 # FORMATS
 COORD_FRAC = 8            # kept-frame coordinates, Q.8 pixels
-TABLE_FRAC = 13           # tan, sin, cos tables
+GUARD_BITS = 2            # extra fraction bits of the centre and half extents
 COT_MANT_BITS = 11        # stored cot mantissa, hidden leading one
 OFFSET_BITS = COORD_FRAC + 10   # clip offsets fed to the products
 CORNER_BITS = COORD_FRAC + 12   # corner coordinates
@@ -183,19 +181,24 @@ def iou_trace(cand, kept, threshold):
 
     # CENTRE AND HALF EXTENTS
     cos_k, sin_k = kept["cos"], kept["sin"]
-    centre_shift = 16 - COORD_FRAC
+    # Centre and half extents carry GUARD_BITS more fraction bits, so each
+    # corner is rounded once.
+    centre_shift = 16 - COORD_FRAC - GUARD_BITS
     centre_x = (dx * cos_k + dy * sin_k + (1 << (centre_shift - 1))) >> centre_shift
     centre_y = (dy * cos_k - dx * sin_k + (1 << (centre_shift - 1))) >> centre_shift
-    half_shift = 18 - COORD_FRAC
+    half_shift = 18 - COORD_FRAC - GUARD_BITS
     ax = (width * table["cos"] + (1 << (half_shift - 1))) >> half_shift
     ay = (width * table["sin"] + (1 << (half_shift - 1))) >> half_shift
     hs = (height * table["sin"] + (1 << (half_shift - 1))) >> half_shift
     hc = (height * table["cos"] + (1 << (half_shift - 1))) >> half_shift
+    f_x, f_y = ax + hs, ay - hc
+    g_x, g_y = ax - hs, ay + hc
+    half_unit = 1 << (GUARD_BITS - 1)
     corners = [
-        (centre_x - ax + hs, centre_y - ay - hc),
-        (centre_x + ax + hs, centre_y + ay - hc),
-        (centre_x + ax - hs, centre_y + ay + hc),
-        (centre_x - ax - hs, centre_y - ay + hc),
+        ((centre_x - g_x + half_unit) >> GUARD_BITS, (centre_y - g_y + half_unit) >> GUARD_BITS),
+        ((centre_x + f_x + half_unit) >> GUARD_BITS, (centre_y + f_y + half_unit) >> GUARD_BITS),
+        ((centre_x + g_x + half_unit) >> GUARD_BITS, (centre_y + g_y + half_unit) >> GUARD_BITS),
+        ((centre_x - f_x + half_unit) >> GUARD_BITS, (centre_y - f_y + half_unit) >> GUARD_BITS),
     ]
     t.update(centre_x=centre_x, centre_y=centre_y, ax=ax, ay=ay, hs=hs, hc=hc, corners=corners)
 
@@ -308,7 +311,7 @@ def clip_convex(subject, clip):
         def inside(p):
             return (x2 - x1) * (p[1] - y1) - (y2 - y1) * (p[0] - x1) >= 0
 
-        def crossing(p, q):
+        def cut(p, q):
             dp = (x2 - x1) * (p[1] - y1) - (y2 - y1) * (p[0] - x1)
             dq = (x2 - x1) * (q[1] - y1) - (y2 - y1) * (q[0] - x1)
             k = dp / (dp - dq)
@@ -319,10 +322,10 @@ def clip_convex(subject, clip):
             p, q = source[j - 1], source[j]
             if inside(q):
                 if not inside(p):
-                    output.append(crossing(p, q))
+                    output.append(cut(p, q))
                 output.append(q)
             elif inside(p):
-                output.append(crossing(p, q))
+                output.append(cut(p, q))
     return output
 
 

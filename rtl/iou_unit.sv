@@ -18,7 +18,9 @@ module iou_unit (
   localparam int OFFSET_BITS = FRAC + 10;
   localparam int SHIFTED_BITS = OFFSET_BITS + 3;  // offsets scaled by the cot exponent
   localparam int CLIP_BITS = FRAC + 10;
-  localparam int HALF_BITS = FRAC + 10;
+  localparam int GUARD = 2;                 // extra fraction bits before the corners
+  localparam int CENTRE_BITS = CORNER_BITS + GUARD;
+  localparam int HALF_BITS = FRAC + 10 + GUARD;
   localparam int EDGE_BITS = CLIP_BITS + 1;
   localparam int VERTICAL_BITS = FRAC + 11;
   localparam int ROTATE_TREE = 30;
@@ -27,8 +29,8 @@ module iou_unit (
   localparam int AREA_TREE = 40;
   localparam int AREA_SHIFT = 2 * FRAC - 3; // Q.2F double area to Q.4 area
   localparam int INTERSECTION_BITS = AREA_TREE - AREA_SHIFT;
-  localparam int CENTRE_SHIFT = 16 - FRAC;
-  localparam int HALF_SHIFT = 18 - FRAC;
+  localparam int CENTRE_SHIFT = 16 - FRAC - GUARD;
+  localparam int HALF_SHIFT = 18 - FRAC - GUARD;
   localparam logic signed [16:0] OFFSET_LIMIT = 17'sd16383;
 
   // RESET AND CONTROL
@@ -233,8 +235,8 @@ module iou_unit (
   end
 
   // STAGE 3: CENTRE IN THE KEPT FRAME
-  logic signed [CORNER_BITS-1:0] s03_centre_x;
-  logic signed [CORNER_BITS-1:0] s03_centre_y;
+  logic signed [CENTRE_BITS-1:0] s03_centre_x;
+  logic signed [CENTRE_BITS-1:0] s03_centre_y;
   logic [ROTATE_TREE-1:0]        centre_x_sum;
   logic [ROTATE_TREE-1:0]        centre_x_carry;
   logic [ROTATE_TREE-1:0]        centre_y_sum;
@@ -264,8 +266,8 @@ module iou_unit (
   assign centre_y_total = centre_y_sum + centre_y_carry;
 
   always_ff @(posedge stage_clk[3]) begin
-    s03_centre_x <= centre_x_total[CENTRE_SHIFT +: CORNER_BITS];
-    s03_centre_y <= centre_y_total[CENTRE_SHIFT +: CORNER_BITS];
+    s03_centre_x <= centre_x_total[CENTRE_SHIFT +: CENTRE_BITS];
+    s03_centre_y <= centre_y_total[CENTRE_SHIFT +: CENTRE_BITS];
     s03_half_sum <= rotate_sum;
     s03_half_carry <= rotate_carry;
   end
@@ -298,88 +300,102 @@ module iou_unit (
   end
 
   // STAGE 6: CORNERS AND X SIDES
-  logic [3:0][CORNER_BITS-1:0] corner_x;
-  logic [3:0][CORNER_BITS-1:0] corner_y;
-  logic [CORNER_BITS-1:0]      half_width;
+  // Corners and their distances to the x lines are each rounded once from
+  // the guard-bit centre and half diagonals.
+  logic [CENTRE_BITS:0] half_width;
+  logic [3:0]           x_shift;
 
-  assign half_width = CORNER_BITS'(s02_kept_width) << (FRAC - 5);
-
-  assign corner_x[0] = s03_centre_x - CORNER_BITS'(s05_g_x);
-  assign corner_y[0] = s03_centre_y - CORNER_BITS'(s05_g_y);
-  assign corner_x[1] = s03_centre_x + CORNER_BITS'(s05_f_x);
-  assign corner_y[1] = s03_centre_y + CORNER_BITS'(s05_f_y);
-  assign corner_x[2] = s03_centre_x + CORNER_BITS'(s05_g_x);
-  assign corner_y[2] = s03_centre_y + CORNER_BITS'(s05_g_y);
-  assign corner_x[3] = s03_centre_x - CORNER_BITS'(s05_f_x);
-  assign corner_y[3] = s03_centre_y - CORNER_BITS'(s05_f_y);
-
-  logic [3:0][CLIP_BITS-1:0]   s06_corner_x;
-  logic [3:0][CORNER_BITS-1:0] s06_corner_y;
-  logic [3:0]                  s06_left;
-  logic [3:0]                  s06_right;
-  logic [3:0][SHIFTED_BITS-1:0] s06_x_operand;
-  logic [3:0][SHIFTED_BITS-1:0] s06_offset_right;
-  logic [3:0]                   x_shift;
+  assign half_width = (CENTRE_BITS + 1)'(s02_kept_width) << (FRAC - 5 + GUARD);
 
   // Odd lanes multiply by the cot mantissa, so their offsets take the
   // exponent here and the products of every lane share one rounding point.
   assign x_shift = {1'b0, s02_cotangent[13:11]} + 4'd2;
 
-  for (genvar k = 0; k < 4; k++) begin : side_x
-    logic [CORNER_BITS:0] to_left_sum;
-    logic [CORNER_BITS:0] to_left_carry;
-    logic [CORNER_BITS:0] to_right_sum;
-    logic [CORNER_BITS:0] to_right_carry;
-    logic [CORNER_BITS:0] to_left;
-    logic [CORNER_BITS:0] to_right;
-    logic [CORNER_BITS:0] centre;
-    logic [CORNER_BITS:0] diagonal;
-    logic [CORNER_BITS:0] line;
-    logic                 subtract;
+  logic [3:0][CLIP_BITS-1:0]    s06_corner_x;
+  logic [3:0][CORNER_BITS-1:0]  s06_corner_y;
+  logic [3:0]                   s06_left;
+  logic [3:0]                   s06_right;
+  logic [3:0][SHIFTED_BITS-1:0] s06_x_operand;
+  logic [3:0][SHIFTED_BITS-1:0] s06_offset_right;
 
-    // Corner minus line, taken from the centre terms to keep one carry chain.
-    assign subtract = (k == 0 || k == 3);
-    assign centre = (CORNER_BITS + 1)'(s03_centre_x);
-    assign diagonal = (k == 0 || k == 2) ? (CORNER_BITS + 1)'(s05_g_x) : (CORNER_BITS + 1)'(s05_f_x);
-    assign line = (CORNER_BITS + 1)'(half_width);
-
-    iou_carry_save #(
-      .ROWS  (4),
-      .WIDTH (CORNER_BITS + 1)
-    ) u_left (
-      .row   ({centre, subtract ? ~diagonal : diagonal, line, (CORNER_BITS + 1)'(subtract)}),
-      .sum   (to_left_sum),
-      .carry (to_left_carry)
-    );
-
-    iou_carry_save #(
-      .ROWS  (4),
-      .WIDTH (CORNER_BITS + 1)
-    ) u_right (
-      .row   ({centre, subtract ? ~diagonal : diagonal, ~line, (CORNER_BITS + 1)'(subtract ? 2 : 1)}),
-      .sum   (to_right_sum),
-      .carry (to_right_carry)
-    );
-
+  for (genvar k = 0; k < 4; k++) begin : corner
+    localparam bit SUBTRACT = (k == 0 || k == 3);
+    localparam bit ALONG_G = (k == 0 || k == 2);
+    localparam logic [CENTRE_BITS:0] ROUND = (CENTRE_BITS + 1)'(SUBTRACT ? 3 : 2);
+    logic [CENTRE_BITS:0]    diagonal_x;
+    logic [CENTRE_BITS:0]    diagonal_y;
+    logic [CENTRE_BITS:0]    x_sum;
+    logic [CENTRE_BITS:0]    x_carry;
+    logic [CENTRE_BITS:0]    y_sum;
+    logic [CENTRE_BITS:0]    y_carry;
+    logic [CENTRE_BITS:0]    left_sum;
+    logic [CENTRE_BITS:0]    left_carry;
+    logic [CENTRE_BITS:0]    right_sum;
+    logic [CENTRE_BITS:0]    right_carry;
+    logic [CENTRE_BITS:0]    position_x;
+    logic [CENTRE_BITS:0]    position_y;
+    logic [CENTRE_BITS:0]    to_left;
+    logic [CENTRE_BITS:0]    to_right;
     logic [SHIFTED_BITS-1:0] offset_left;
     logic [SHIFTED_BITS-1:0] offset_right;
 
-    assign to_left = to_left_sum + to_left_carry;
-    assign to_right = to_right_sum + to_right_carry;
+    assign diagonal_x = ALONG_G ? (CENTRE_BITS + 1)'(s05_g_x) : (CENTRE_BITS + 1)'(s05_f_x);
+    assign diagonal_y = ALONG_G ? (CENTRE_BITS + 1)'(s05_g_y) : (CENTRE_BITS + 1)'(s05_f_y);
+
+    iou_carry_save #(
+      .ROWS  (3),
+      .WIDTH (CENTRE_BITS + 1)
+    ) u_x (
+      .row   ({(CENTRE_BITS + 1)'(s03_centre_x), SUBTRACT ? ~diagonal_x : diagonal_x, ROUND}),
+      .sum   (x_sum),
+      .carry (x_carry)
+    );
+
+    iou_carry_save #(
+      .ROWS  (3),
+      .WIDTH (CENTRE_BITS + 1)
+    ) u_y (
+      .row   ({(CENTRE_BITS + 1)'(s03_centre_y), SUBTRACT ? ~diagonal_y : diagonal_y, ROUND}),
+      .sum   (y_sum),
+      .carry (y_carry)
+    );
+
+    iou_carry_save #(
+      .ROWS  (4),
+      .WIDTH (CENTRE_BITS + 1)
+    ) u_left (
+      .row   ({(CENTRE_BITS + 1)'(s03_centre_x), SUBTRACT ? ~diagonal_x : diagonal_x, half_width, ROUND}),
+      .sum   (left_sum),
+      .carry (left_carry)
+    );
+
+    iou_carry_save #(
+      .ROWS  (4),
+      .WIDTH (CENTRE_BITS + 1)
+    ) u_right (
+      .row   ({(CENTRE_BITS + 1)'(s03_centre_x), SUBTRACT ? ~diagonal_x : diagonal_x, ~half_width, ROUND + 1'b1}),
+      .sum   (right_sum),
+      .carry (right_carry)
+    );
+
+    assign position_x = x_sum + x_carry;
+    assign position_y = y_sum + y_carry;
+    assign to_left = left_sum + left_carry;
+    assign to_right = right_sum + right_carry;
 
     if (k % 2 == 1) begin : scaled
-      assign offset_left = SHIFTED_BITS'($signed(to_left[OFFSET_BITS-1:0])) << x_shift;
-      assign offset_right = SHIFTED_BITS'($signed(to_right[OFFSET_BITS-1:0])) << x_shift;
+      assign offset_left = SHIFTED_BITS'($signed(to_left[GUARD +: OFFSET_BITS])) << x_shift;
+      assign offset_right = SHIFTED_BITS'($signed(to_right[GUARD +: OFFSET_BITS])) << x_shift;
     end else begin : plain
-      assign offset_left = SHIFTED_BITS'($signed(to_left[OFFSET_BITS-1:0]));
-      assign offset_right = SHIFTED_BITS'($signed(to_right[OFFSET_BITS-1:0]));
+      assign offset_left = SHIFTED_BITS'($signed(to_left[GUARD +: OFFSET_BITS]));
+      assign offset_right = SHIFTED_BITS'($signed(to_right[GUARD +: OFFSET_BITS]));
     end
 
     always_ff @(posedge stage_clk[6]) begin
-      s06_corner_x[k] <= corner_x[k][CLIP_BITS-1:0];
-      s06_corner_y[k] <= corner_y[k];
-      s06_left[k] <= to_left[CORNER_BITS];
-      s06_right[k] <= !to_right[CORNER_BITS];
+      s06_corner_x[k] <= position_x[GUARD +: CLIP_BITS];
+      s06_corner_y[k] <= position_y[GUARD +: CORNER_BITS];
+      s06_left[k] <= to_left[CENTRE_BITS];
+      s06_right[k] <= !to_right[CENTRE_BITS];
       s06_offset_right[k] <= offset_right;
     end
 

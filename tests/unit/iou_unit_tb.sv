@@ -1,8 +1,9 @@
 // Self-checking bench of iou_unit against vectors from the bit-exact model.
-module iou_unit_tb;
+module iou_unit_tb #(
+  parameter int LATENCY = 22
+);
 
   localparam int MAX_PAIRS = 65536;
-  localparam int LATENCY = 22;
   localparam int LINE_BITS = 340;
 
   logic         clk = 1'b0;

@@ -1,10 +1,16 @@
 #!/usr/bin/env bash
-# Build and run the iou_unit bench with Verilator; exits non-zero on any mismatch.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${IOU_SIM_DIR:-$root/build/iou/sim}
 mkdir -p "$work"
+
+# The committed vectors must be what the model writes today.
+python3 "$root/model/gen_iou_vectors.py" --out "$work/cases"
+if ! diff -q "$work/cases/pairs.hex" "$root/tests/cases/iou/pairs.hex" > /dev/null; then
+  echo "tests/cases/iou is stale: run model/gen_iou_vectors.py" >&2
+  exit 1
+fi
 
 verilator --binary --timing -j 0 \
   --timescale 1ns/1ps \
