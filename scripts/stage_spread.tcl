@@ -32,7 +32,8 @@ for {set stage 1} {$stage <= 24} {incr stage} {
   set tag [format "s%02d_" $stage]
   set pins {}
   foreach inst [get_cells -hierarchical *u_iou*${tag}*] {
-    if {![get_property [get_lib_cells -of_objects $inst] is_sequential]} {
+    set master [get_property $inst ref_name]
+    if {![string match "*DFF*" $master] && ![string match "SDF*" $master]} {
       continue
     }
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
