@@ -75,10 +75,16 @@ module crop_output #(
 
   // OUTPUT REGISTER STAGE
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load)
       crop_tdata <= data[read_pointer[AW-1:0]];
+  end
+
+  // The last flag is a control output, so it is reset to be known before the first beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q)
+      crop_tlast <= 1'b0;
+    else if (load)
       crop_tlast <= last[read_pointer[AW-1:0]];
-    end
   end
 
   assign crop_tvalid = valid_q & rst_n_q;
