@@ -27,7 +27,7 @@ bench:
 
 # SIGN-OFF GROUPS
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
 early: $(FLOW_RESULTS)/3_3_place_gp.odb
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
