@@ -124,9 +124,9 @@ Scaled offsets (cot lanes) signed, wrapped          21      ``s10_y_operand``
 x crossings                signed Q.8               20      ``s08_cross_left``
 Points after the x slab    signed Q.8               18      ``s10_a_*``
 y crossings                signed Q.8               18      ``s13_cross_top``
-Edge sums and differences  signed Q.8               19      ``s14_edge_*``
+Edge sums and differences  signed Q.8               19      ``s14_edge_x``, ``s13_edge_y``
 Vertical sum ``V``         signed Q.8, wrapped      19      ``s12_vertical_sum``
-``2A``                     signed Q.16, carry-save  40      ``s15``-``s17``
+``2A``                     signed Q.16, carry-save  40      ``s15``-``s17_area_*``
 ``I``                      unsigned Q.4 px^2        27      ``s18_intersection``
 ``U``                      signed Q.4 px^2          30      ``s19_union``
 Margin                     signed, carry-save       40      ``s20_margin_*``
@@ -189,7 +189,14 @@ such a shared tree are loaded into its own register at the end of the stage
 before each pass, behind a clock gate enabled by either valid bit, which keeps
 the operand select out of the tree stage. Every multiplier is a radix-4 Booth
 tree reduced to carry-save form (``iou_booth_tree``), resolved by a carry
-propagate adder in the next stage.
+propagate adder in the next stage. The y-slab and area trees stop at three
+rows instead of two, and the stage after them starts with the last row of
+full adders.
+
+Every stage register carries its cycle number in its name (``s05_`` and so
+on), which the timing scripts use to group paths by stage. The decision
+register holds the inverted decision (``s21_keep``), because a register
+that drives an output port directly is renamed after the port in synthesis.
 
 A stage register may be read by the four stages after it, because the next
 pair cannot reach that stage earlier. Fields that live for the whole pair
@@ -200,10 +207,9 @@ stages 2, 6, 10, 14 and 18.
 Cycle Work                                                         Registers
 ===== ============================================================ ==================
 0     pair accepted, SRAM read                                     ``stage_valid``
-1     offsets and saturation, angle difference, area sum,          ``s01_*``
-      rotation operands
-2     tables, swap, products ``dx cos``, ``dy sin``, ``-dx sin``,  ``s02_*``
-      ``dy cos``
+1     offsets and saturation, angle difference, rotation operands  ``s01_*``
+2     tables, swap, area sum, products ``dx cos``, ``dy sin``,     ``s02_*``
+      ``-dx sin``, ``dy cos``
 3     products ``w cos``, ``w sin``, ``h sin``, ``h cos``,         ``s03_*``
       centre adds
 4     half-extent adds                                             ``s04_half``
@@ -212,18 +218,18 @@ Cycle Work                                                         Registers
 7     x crossings with ``-W/2``                                    ``s07_x_*``
 8     x crossings with ``+W/2``, adds for ``-W/2``                 ``s08_*``
 9     adds for ``+W/2``                                            ``s09_cross_right``
-10    x-slab selection, y sides, y offsets                         ``s10_*``
+10    x-slab selection, y sides, y offsets, y-tree multipliers     ``s10_*``
 11    y crossings with ``-H/2``, vertical joint rows               ``s11_*``
 12    y crossings with ``+H/2``, adds for ``-H/2``, ``V``          ``s12_*``
-13    adds for ``+H/2``                                            ``s13_cross_top``
+13    adds for ``+H/2``, edge differences ``b'y - a'y``            ``s13_*``
 14    y-slab selection, edge sums, area operands                   ``s14_*``
 15    area tree, ``W V``                                           ``s15_area_*``
 16    area tree, lanes 0 and 1                                     ``s16_area_*``
-17    area tree, lanes 2 and 3                                     ``s17_area_*``
+17    area tree, lanes 2 and 3, first two passes to two rows       ``s17_*``
 18    ``2A`` adds, ``I``                                           ``s18_*``
 19    ``U``                                                        ``s19_union``
 20    margin tree ``256 I - T U - 1``                              ``s20_margin_*``
-21    margin sign, decision                                        ``s21_suppress``
+21    margin sign, decision                                        ``s21_keep``
 ===== ============================================================ ==================
 
 Multipliers: four 15 x 14 (rotation, two passes), four for the x slab and four
@@ -287,10 +293,12 @@ kept box arrives 250 ps into cycle 1 (the SRAM's clock to output is 218 ps).
 =========== ==================================================================
 Result      Value
 =========== ==================================================================
-Cells       29,043 after synthesis, 1,460 more buffers from the resizer
-Flip-flops  3,800, of which 1,600 hold carry-save products
-Stages 1-21 561 to 821 ps, worst in the area tree (stages 15 to 17)
+Cells       29,932 after synthesis, 1,465 more buffers from the resizer
+Flip-flops  4,010
+Stages 1-21 472 to 742 ps, worst in stage 1 (offsets on the SRAM data)
 =========== ==================================================================
 
-The stages holding only a carry propagate adder (4, 9, 13, 19, 21) are the
-short ones at 560 to 600 ps.
+The trees now end at 650 to 740 ps. The stages holding only a carry
+propagate adder (4, 5, 9, 19, 21) are the short ones at 470 to 540 ps, and
+their delay moves by up to 90 ps between runs with the logic unchanged, so
+the spread of the trial is only a rough guide to the placed design.

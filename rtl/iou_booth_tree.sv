@@ -4,14 +4,16 @@ module iou_booth_tree #(
   parameter int A_WIDTH = 16,  // multiplicand, signed
   parameter int B_WIDTH = 14,  // multiplier, signed, Booth recoded
   parameter int ADDENDS = 1,
-  parameter int WIDTH = 32     // result modulo 2^WIDTH
+  parameter int WIDTH = 32,    // result modulo 2^WIDTH
+  parameter int OUTPUTS = 2    // carry-save rows out, 2 or 3
 ) (
   input  logic [PRODUCTS-1:0][A_WIDTH-1:0] multiplicand,
   input  logic [PRODUCTS-1:0][B_WIDTH-1:0] multiplier,
   input  logic [PRODUCTS-1:0]              negate,
   input  logic [ADDENDS-1:0][WIDTH-1:0]    addend,
   output logic [WIDTH-1:0]                 sum,
-  output logic [WIDTH-1:0]                 carry
+  output logic [WIDTH-1:0]                 carry,
+  output logic [WIDTH-1:0]                 third
 );
 
   localparam int DIGITS = (B_WIDTH + 1) / 2;
@@ -67,12 +69,14 @@ module iou_booth_tree #(
   assign node[ROWS-1] = sign_constant();
 
   iou_carry_save #(
-    .ROWS  (ROWS),
-    .WIDTH (WIDTH)
+    .ROWS    (ROWS),
+    .WIDTH   (WIDTH),
+    .OUTPUTS (OUTPUTS)
   ) u_reduce (
-    .row   (node),
-    .sum   (sum),
-    .carry (carry)
+    .row     (node),
+    .sum     (sum),
+    .carry   (carry),
+    .third   (third)
   );
 
 endmodule

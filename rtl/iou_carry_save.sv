@@ -1,11 +1,13 @@
 // Carry-save reduction of any number of rows to a sum and a carry row.
 module iou_carry_save #(
   parameter int ROWS = 3,
-  parameter int WIDTH = 32  // modulo 2^WIDTH
+  parameter int WIDTH = 32,  // modulo 2^WIDTH
+  parameter int OUTPUTS = 2  // rows left, 2 or 3
 ) (
   input  logic [ROWS-1:0][WIDTH-1:0] row,
   output logic [WIDTH-1:0]           sum,
-  output logic [WIDTH-1:0]           carry
+  output logic [WIDTH-1:0]           carry,
+  output logic [WIDTH-1:0]           third  // zero unless OUTPUTS is 3
 );
 
   // TREE SHAPE
@@ -23,7 +25,7 @@ module iou_carry_save #(
     count = ROWS;
     levels = 0;
     for (int l = 0; l < 32; l++) begin
-      if (count > 2) begin
+      if (count > OUTPUTS) begin
         count = count - count / 3;
         levels = levels + 1;
       end
@@ -42,7 +44,7 @@ module iou_carry_save #(
   localparam int LEVELS = level_count();
   localparam int LAST = base_of(LEVELS);
 
-  logic [LAST+1:0][WIDTH-1:0] node;
+  logic [LAST+OUTPUTS-1:0][WIDTH-1:0] node;
 
   assign node[ROWS-1:0] = row;
 
@@ -71,5 +73,11 @@ module iou_carry_save #(
 
   assign sum = node[LAST];
   assign carry = node[LAST+1];
+
+  if (OUTPUTS == 3) begin : three_rows
+    assign third = node[LAST+2];
+  end else begin : two_rows
+    assign third = '0;
+  end
 
 endmodule

@@ -108,7 +108,8 @@ module iou_unit (
   logic [14:0]        dx;
   logic [14:0]        dy;
   logic [7:0]         s01_angle;
-  logic [28:0]        s01_area_sum;
+  logic [27:0]        s01_cand_area;
+  logic [27:0]        s01_kept_area;
   logic [12:0]        s01_width;
   logic [12:0]        s01_height;
   logic [12:0]        s01_kept_width;
@@ -122,7 +123,8 @@ module iou_unit (
 
   always_ff @(posedge stage_clk[1]) begin
     s01_angle <= cand_box[127:120] - kept_box[127:120];
-    s01_area_sum <= {1'b0, cand_box[91:64]} + {1'b0, kept_box[91:64]};
+    s01_cand_area <= cand_box[91:64];
+    s01_kept_area <= kept_box[91:64];
     s01_width <= cand_box[44:32];
     s01_height <= cand_box[60:48];
     s01_kept_width <= kept_box[44:32];
@@ -166,7 +168,7 @@ module iou_unit (
     s02_cotangent <= cotangent;
     s02_angle_zero <= (s01_angle[6:0] == 7'd0);
     s02_angle_negative <= s01_angle[6];
-    s02_area_sum <= s01_area_sum;
+    s02_area_sum <= {1'b0, s01_cand_area} + {1'b0, s01_kept_area};
     s02_threshold <= s01_threshold;
     s02_kept_width <= s01_kept_width;
     s02_kept_height <= s01_kept_height;
@@ -225,7 +227,8 @@ module iou_unit (
       .negate       (s01_rotate_negate[j]),
       .addend       (addend),
       .sum          (rotate_sum[j]),
-      .carry        (rotate_carry[j])
+      .carry        (rotate_carry[j]),
+      .third        ()
     );
   end
 
@@ -250,7 +253,8 @@ module iou_unit (
   ) u_centre_x (
     .row   ({s02_rotate_sum[0], s02_rotate_carry[0], s02_rotate_sum[1], s02_rotate_carry[1]}),
     .sum   (centre_x_sum),
-    .carry (centre_x_carry)
+    .carry (centre_x_carry),
+    .third ()
   );
 
   iou_carry_save #(
@@ -259,7 +263,8 @@ module iou_unit (
   ) u_centre_y (
     .row   ({s02_rotate_sum[2], s02_rotate_carry[2], s02_rotate_sum[3], s02_rotate_carry[3]}),
     .sum   (centre_y_sum),
-    .carry (centre_y_carry)
+    .carry (centre_y_carry),
+    .third ()
   );
 
   assign centre_x_total = centre_x_sum + centre_x_carry;
@@ -348,7 +353,8 @@ module iou_unit (
     ) u_x (
       .row   ({(CENTRE_BITS + 1)'(s03_centre_x), SUBTRACT ? ~diagonal_x : diagonal_x, ROUND}),
       .sum   (x_sum),
-      .carry (x_carry)
+      .carry (x_carry),
+      .third ()
     );
 
     iou_carry_save #(
@@ -357,7 +363,8 @@ module iou_unit (
     ) u_y (
       .row   ({(CENTRE_BITS + 1)'(s03_centre_y), SUBTRACT ? ~diagonal_y : diagonal_y, ROUND}),
       .sum   (y_sum),
-      .carry (y_carry)
+      .carry (y_carry),
+      .third ()
     );
 
     iou_carry_save #(
@@ -366,7 +373,8 @@ module iou_unit (
     ) u_left (
       .row   ({(CENTRE_BITS + 1)'(s03_centre_x), SUBTRACT ? ~diagonal_x : diagonal_x, half_width, ROUND}),
       .sum   (left_sum),
-      .carry (left_carry)
+      .carry (left_carry),
+      .third ()
     );
 
     iou_carry_save #(
@@ -375,7 +383,8 @@ module iou_unit (
     ) u_right (
       .row   ({(CENTRE_BITS + 1)'(s03_centre_x), SUBTRACT ? ~diagonal_x : diagonal_x, ~half_width, ROUND + 1'b1}),
       .sum   (right_sum),
-      .carry (right_carry)
+      .carry (right_carry),
+      .third ()
     );
 
     assign position_x = x_sum + x_carry;
@@ -469,7 +478,8 @@ module iou_unit (
       .negate       (negate),
       .addend       ((X_TREE'($signed(s06_corner_y[k])) << 13) | (X_TREE'(1) << 12)),
       .sum          (sum),
-      .carry        (carry)
+      .carry        (carry),
+      .third        ()
     );
 
     always_ff @(posedge stage_clk[7]) begin
@@ -505,11 +515,12 @@ module iou_unit (
   logic [3:0]                  s10_a_above;
   logic [3:0]                  s10_b_below;
   logic [3:0]                  s10_b_above;
-  logic [3:0]                  s10_vertical;
   logic [3:0]                  s10_joint_left;
   logic [3:0]                  s10_joint_right;
   logic [3:0][SHIFTED_BITS-1:0] s10_y_operand;
   logic [3:0][SHIFTED_BITS-1:0] s10_offset_top;
+  logic [3:0][13:0]             s10_y_mantissa;
+  logic [3:0]                   s10_y_negate;
   logic [3:0]                   y_shift;
 
   assign half_width_clip = CLIP_BITS'(s06_kept_width) << (FRAC - 5);
@@ -568,27 +579,30 @@ module iou_unit (
       s10_a_above[k] <= !a_to_top[CORNER_BITS];
       s10_b_below[k] <= b_to_bottom[CORNER_BITS];
       s10_b_above[k] <= !b_to_top[CORNER_BITS];
-      s10_vertical[k] <= same_side;
       s10_joint_left[k] <= s06_left[NEXT];
       s10_joint_right[k] <= s06_right[NEXT];
       s10_offset_top[k] <= offset_top;
     end
+
+    // Even lanes use -cot, odd lanes tan. A segment clamped onto an x line
+    // is vertical and keeps its x.
+    always_ff @(posedge stage_clk[10]) begin
+      if (k % 2 == 0) begin
+        s10_y_mantissa[k] <= (s06_angle_zero || same_side) ? 14'd0 : {3'b001, s06_cotangent[10:0]};
+        s10_y_negate[k] <= !s06_angle_negative;
+      end else begin
+        s10_y_mantissa[k] <= same_side ? 14'd0 : s06_tangent;
+        s10_y_negate[k] <= 1'b0;
+      end
+    end
   end
 
-  logic [13:0] s10_tangent;
-  logic [13:0] s10_cotangent;
-  logic        s10_angle_zero;
-  logic        s10_angle_negative;
   logic [28:0] s10_area_sum;
   logic [7:0]  s10_threshold;
   logic [12:0] s10_kept_width;
   logic [12:0] s10_kept_height;
 
   always_ff @(posedge stage_clk[10]) begin
-    s10_tangent <= s06_tangent;
-    s10_cotangent <= s06_cotangent;
-    s10_angle_zero <= s06_angle_zero;
-    s10_angle_negative <= s06_angle_negative;
     s10_area_sum <= s06_area_sum;
     s10_threshold <= s06_threshold;
     s10_kept_width <= s06_kept_width;
@@ -598,8 +612,10 @@ module iou_unit (
   // STAGES 11 TO 13: Y SLAB CROSSINGS
   logic [3:0][Y_TREE-1:0]      s11_y_sum;
   logic [3:0][Y_TREE-1:0]      s11_y_carry;
+  logic [3:0][Y_TREE-1:0]      s11_y_third;
   logic [3:0][Y_TREE-1:0]      s12_y_sum;
   logic [3:0][Y_TREE-1:0]      s12_y_carry;
+  logic [3:0][Y_TREE-1:0]      s12_y_third;
   logic [3:0][CLIP_BITS-1:0]   s12_cross_bottom;
   logic [3:0][CLIP_BITS-1:0]   s13_cross_top;
   logic [CLIP_BITS-1:0]        half_height_y;
@@ -609,54 +625,71 @@ module iou_unit (
   for (genvar k = 0; k < 4; k++) begin : cross_y
     localparam int WIDTH = (k % 2 == 0) ? SHIFTED_BITS : OFFSET_BITS;
     logic [WIDTH-1:0]  offset;
-    logic [13:0]       mantissa;
-    logic              negate;
     logic [Y_TREE-1:0] sum;
     logic [Y_TREE-1:0] carry;
+    logic [Y_TREE-1:0] third;
+    logic [Y_TREE-1:0] bottom_sum;
+    logic [Y_TREE-1:0] bottom_carry;
+    logic [Y_TREE-1:0] top_sum;
+    logic [Y_TREE-1:0] top_carry;
     logic [Y_TREE-1:0] total_bottom;
     logic [Y_TREE-1:0] total_top;
 
     assign offset = s10_y_operand[k][WIDTH-1:0];
-
-    // Even lanes use -cot, odd lanes tan. A segment clamped onto an x line
-    // is vertical and keeps its x.
-    if (k % 2 == 0) begin : along_u
-      assign mantissa = (s10_angle_zero || s10_vertical[k]) ? 14'd0 : {3'b001, s10_cotangent[10:0]};
-      assign negate = !s10_angle_negative;
-    end else begin : along_v
-      assign mantissa = s10_vertical[k] ? 14'd0 : s10_tangent;
-      assign negate = 1'b0;
-    end
 
     iou_booth_tree #(
       .PRODUCTS (1),
       .A_WIDTH  (WIDTH),
       .B_WIDTH  (14),
       .ADDENDS  (1),
-      .WIDTH    (Y_TREE)
+      .WIDTH    (Y_TREE),
+      .OUTPUTS  (3)
     ) u_tree (
       .multiplicand (offset),
-      .multiplier   (mantissa),
-      .negate       (negate),
+      .multiplier   (s10_y_mantissa[k]),
+      .negate       (s10_y_negate[k]),
       .addend       ((Y_TREE'($signed(s10_a_x[k])) << 13) | (Y_TREE'(1) << 12)),
       .sum          (sum),
-      .carry        (carry)
+      .carry        (carry),
+      .third        (third)
     );
 
     always_ff @(posedge stage_clk[11]) begin
       s11_y_sum[k] <= sum;
       s11_y_carry[k] <= carry;
+      s11_y_third[k] <= third;
     end
 
-    assign total_bottom = s11_y_sum[k] + s11_y_carry[k];
+    iou_carry_save #(
+      .ROWS  (3),
+      .WIDTH (Y_TREE)
+    ) u_bottom (
+      .row   ({s11_y_sum[k], s11_y_carry[k], s11_y_third[k]}),
+      .sum   (bottom_sum),
+      .carry (bottom_carry),
+      .third ()
+    );
+
+    assign total_bottom = bottom_sum + bottom_carry;
 
     always_ff @(posedge stage_clk[12]) begin
       s12_y_sum[k] <= sum;
       s12_y_carry[k] <= carry;
+      s12_y_third[k] <= third;
       s12_cross_bottom[k] <= total_bottom[13 +: CLIP_BITS];
     end
 
-    assign total_top = s12_y_sum[k] + s12_y_carry[k];
+    iou_carry_save #(
+      .ROWS  (3),
+      .WIDTH (Y_TREE)
+    ) u_top (
+      .row   ({s12_y_sum[k], s12_y_carry[k], s12_y_third[k]}),
+      .sum   (top_sum),
+      .carry (top_carry),
+      .third ()
+    );
+
+    assign total_top = top_sum + top_carry;
 
     always_ff @(posedge stage_clk[13]) begin
       s13_cross_top[k] <= total_top[13 +: CLIP_BITS];
@@ -697,7 +730,8 @@ module iou_unit (
   ) u_vertical (
     .row   (vertical_row),
     .sum   (vertical_sum),
-    .carry (vertical_carry)
+    .carry (vertical_carry),
+    .third ()
   );
 
   always_ff @(posedge stage_clk[11]) begin
@@ -709,9 +743,11 @@ module iou_unit (
     s12_vertical_sum <= s11_vertical_sum + s11_vertical_carry;
   end
 
-  // STAGE 14: Y SLAB SELECTION, EDGE TERMS
+  // STAGES 13 AND 14: Y SLAB SELECTION, EDGE TERMS
+  // The y ends of a lane never use a crossing, so their difference is
+  // formed a stage early beside the top crossing add.
+  logic [3:0][EDGE_BITS-1:0] s13_edge_y;
   logic [3:0][EDGE_BITS-1:0] s14_edge_x;
-  logic [3:0][EDGE_BITS-1:0] s14_edge_y;
 
   for (genvar k = 0; k < 4; k++) begin : select_y
     logic                 start_inside;
@@ -731,9 +767,12 @@ module iou_unit (
     assign b_x = (end_inside || same_side) ? s10_b_x[k] : (s10_b_below[k] ? s12_cross_bottom[k] : s13_cross_top[k]);
     assign b_y = end_inside ? s10_b_y[k] : (s10_b_below[k] ? -half_height_y : half_height_y);
 
+    always_ff @(posedge stage_clk[13]) begin
+      s13_edge_y[k] <= $signed(b_y) - $signed(a_y);
+    end
+
     always_ff @(posedge stage_clk[14]) begin
       s14_edge_x[k] <= $signed(a_x) + $signed(b_x);
-      s14_edge_y[k] <= $signed(b_y) - $signed(a_y);
     end
   end
 
@@ -754,20 +793,28 @@ module iou_unit (
   logic [1:0][EDGE_BITS-1:0] s14_area_b;
   logic [AREA_TREE-1:0]      area_sum;
   logic [AREA_TREE-1:0]      area_carry;
+  logic [AREA_TREE-1:0]      area_third;
   logic [AREA_TREE-1:0]      s15_area_sum;
   logic [AREA_TREE-1:0]      s15_area_carry;
+  logic [AREA_TREE-1:0]      s15_area_third;
   logic [AREA_TREE-1:0]      s16_area_sum;
   logic [AREA_TREE-1:0]      s16_area_carry;
+  logic [AREA_TREE-1:0]      s16_area_third;
   logic [AREA_TREE-1:0]      s17_area_sum;
   logic [AREA_TREE-1:0]      s17_area_carry;
+  logic [AREA_TREE-1:0]      s17_area_third;
+  logic [AREA_TREE-1:0]      early_sum;
+  logic [AREA_TREE-1:0]      early_carry;
+  logic [AREA_TREE-1:0]      s17_early_sum;
+  logic [AREA_TREE-1:0]      s17_early_carry;
 
   always_ff @(posedge area_operand_clk) begin
     if (stage_valid[15]) begin
       s14_area_a <= {s14_edge_x[3], s14_edge_x[2]};
-      s14_area_b <= {s14_edge_y[3], s14_edge_y[2]};
+      s14_area_b <= {s13_edge_y[3], s13_edge_y[2]};
     end else if (stage_valid[14]) begin
       s14_area_a <= {s14_edge_x[1], s14_edge_x[0]};
-      s14_area_b <= {s14_edge_y[1], s14_edge_y[0]};
+      s14_area_b <= {s13_edge_y[1], s13_edge_y[0]};
     end else begin
       s14_area_a <= {EDGE_BITS'(0), EDGE_BITS'({s10_kept_width, (FRAC - 4)'(0)})};
       s14_area_b <= {EDGE_BITS'(0), s12_vertical_sum};
@@ -779,29 +826,47 @@ module iou_unit (
     .A_WIDTH  (EDGE_BITS),
     .B_WIDTH  (EDGE_BITS),
     .ADDENDS  (1),
-    .WIDTH    (AREA_TREE)
+    .WIDTH    (AREA_TREE),
+    .OUTPUTS  (3)
   ) u_area (
     .multiplicand (s14_area_a),
     .multiplier   (s14_area_b),
     .negate       (2'b00),
     .addend       ('0),
     .sum          (area_sum),
-    .carry        (area_carry)
+    .carry        (area_carry),
+    .third        (area_third)
   );
 
   always_ff @(posedge stage_clk[15]) begin
     s15_area_sum <= area_sum;
     s15_area_carry <= area_carry;
+    s15_area_third <= area_third;
   end
 
   always_ff @(posedge stage_clk[16]) begin
     s16_area_sum <= area_sum;
     s16_area_carry <= area_carry;
+    s16_area_third <= area_third;
   end
+
+  // First two passes
+  iou_carry_save #(
+    .ROWS  (6),
+    .WIDTH (AREA_TREE)
+  ) u_early_area (
+    .row   ({s15_area_sum, s15_area_carry, s15_area_third, s16_area_sum, s16_area_carry, s16_area_third}),
+    .sum   (early_sum),
+    .carry (early_carry),
+    .third ()
+  );
 
   always_ff @(posedge stage_clk[17]) begin
     s17_area_sum <= area_sum;
     s17_area_carry <= area_carry;
+    s17_area_third <= area_third;
+    s17_early_sum <= early_sum;
+    s17_early_carry <= early_carry;
   end
 
   // STAGE 18: INTERSECTION
@@ -813,12 +878,13 @@ module iou_unit (
   logic [7:0]                   s18_threshold;
 
   iou_carry_save #(
-    .ROWS  (6),
+    .ROWS  (5),
     .WIDTH (AREA_TREE)
   ) u_double_area (
-    .row   ({s15_area_sum, s15_area_carry, s16_area_sum, s16_area_carry, s17_area_sum, s17_area_carry}),
+    .row   ({s17_early_sum, s17_early_carry, s17_area_sum, s17_area_carry, s17_area_third}),
     .sum   (double_area_sum),
-    .carry (double_area_carry)
+    .carry (double_area_carry),
+    .third ()
   );
 
   assign double_area = double_area_sum + double_area_carry;
@@ -857,7 +923,8 @@ module iou_unit (
     .negate       (1'b1),
     .addend       ({AREA_TREE'({s18_intersection, 8'h00}), {AREA_TREE{1'b1}}}),
     .sum          (margin_sum),
-    .carry        (margin_carry)
+    .carry        (margin_carry),
+    .third        ()
   );
 
   always_ff @(posedge stage_clk[20]) begin
@@ -867,14 +934,16 @@ module iou_unit (
 
   // STAGE 21: DECISION
   logic [AREA_TREE-1:0] margin;
-  logic                 s21_suppress;
+  logic                 s21_keep;
 
   assign margin = s20_margin_sum + s20_margin_carry;
 
+  // The register holds the inverse so that it keeps its own name in
+  // synthesis instead of taking the output port's.
   always_ff @(posedge stage_clk[21]) begin
-    s21_suppress <= !margin[AREA_TREE-1];
+    s21_keep <= margin[AREA_TREE-1];
   end
 
-  assign decision_suppress = s21_suppress;
+  assign decision_suppress = !s21_keep;
 
 endmodule
