@@ -17,18 +17,22 @@ Unit                        Work
                             step vectors (32 cycles from the read to the vectors)
 ``grid_generator``          four position accumulators, one per sample of a bin, one bin a cycle
 ``bank_arbiter``            decode stage, window of two bins, grants, bank addresses, crossbar
-``bilinear_lane``           lane registers, horizontal products, vertical products
-``bin_accumulator``         two bin slots, a queue of three complete sums, gain and rounding
+``bilinear_lane``           lane registers, edge differences, horizontal products, vertical
+                            products
+``bin_accumulator``         two bin slots, a queue of three complete sums, a requantizer of
+                            four stages
 ``crop_output``             FIFO of complete beats and the output register stage
 ==========================  ==================================================================
 
 A sample granted in cycle *g* has its read address captured by the banks and
 its crossbar selects registered at edge *g* + 1, the lane registers load at
-*g* + 2, the horizontal products at *g* + 3 and the vertical products at
-*g* + 4, and the sum reaches its bin slot at *g* + 5. A complete bin moves to
-the queue one cycle later, in bin order. The requantizer takes one channel
-group a cycle (two groups of four channels at two lanes) and writes the beat
-into the FIFO one cycle after the last group.
+*g* + 2, the edge differences at *g* + 3, the horizontal products at *g* + 4
+and the vertical products at *g* + 5, and the sum reaches its bin slot at
+*g* + 6. A complete bin moves to the queue one cycle later, in bin order. The
+requantizer takes one channel group a cycle (two groups of four channels at
+two lanes) through four stages: the group's sums, the products with the gain
+bytes, the rounding and the saturation. The beat is written into the FIFO
+three cycles after the last group is read from the queue.
 
 Sample positions
 ^^^^^^^^^^^^^^^^
@@ -83,6 +87,17 @@ multiplier per lerp instead of a 7-bit and a 6-bit one. At ``f = 0`` the
 weight 64 is the shift, so no weight is ever wider than the fraction. ``v`` is in
 units of 1/4096 and lies in -524,288 to 520,192.
 
+The lane never forms ``bottom`` itself. To keep each stage to one subtraction
+or one multiply, the first stage registers the edge differences
+``p10 - p00``, ``p01 - p00`` and ``(p11 - p01) - (p10 - p00)`` (9, 9 and 10
+bits), and the second forms ``top`` and
+
+``bottom - top = 64 (p01 - p00) + fx ((p11 - p01) - (p10 - p00))``
+
+side by side. The two terms can exceed 16 bits, but their sum lies in
+-16,320 to 16,320, so the sum is formed modulo 2**16. The third stage forms
+``v``.
+
 Bins and requantization
 ^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -136,20 +151,20 @@ boxes. The workload has centres uniform over the tile, sizes uniform from 4 to
 ``tests/unit/run_sampler.sh`` (with the lane count as argument for 1, 3 and 4)
 and equal the model's cycle count exactly.
 
-=====  ===============  ==========================  ====================  ==========
-Lanes  Target 256/L     Model, 8 workloads (range)  Unit case, model      Unit, RTL
-=====  ===============  ==========================  ====================  ==========
-1      256              196.4                       196.38                196.38
-2      128 (aim 112)    101.6 to 102.6              102.20                102.20
-3      85.3             84.1 to 85.5                84.62                 84.62
-4      64               77.3 to 79.2                77.48                 77.48
-=====  ===============  ==========================  ====================  ==========
+=====  ===============  ====================  ==========
+Lanes  Target 256/L     Unit case, model      Unit, RTL
+=====  ===============  ====================  ==========
+1      256              196.40                196.40
+2      128 (aim 112)    105.61                105.61
+3      85.3             84.64                 84.64
+4      64               77.50                 77.50
+=====  ===============  ====================  ==========
 
-Two lanes meet the aim of 112 with 10 cycles to spare. Three lanes meet the
+Two lanes meet the aim of 112 with 6 cycles to spare. Three lanes meet the
 scaled target by a narrow margin only, and four lanes miss it, because the
 window of two bins holds eight samples and the bank conflicts among four
 grants rise quickly. The per-pass overhead (setup of the first box and the
-pipeline drain) is 46 cycles, 0.36 cycles a crop.
+pipeline drain) is under 0.4 cycles a crop.
 
 Output FIFO depth
 ^^^^^^^^^^^^^^^^^
@@ -164,18 +179,20 @@ where ``in_flight`` counts bins admitted and not yet written into the FIFO and
 therefore owns a FIFO entry, and no bin can be lost, whatever the ready
 pattern. A pop shows in ``fill`` one cycle late, which only delays an
 admission. The depth sets the rate instead: with the output always ready a bin
-stays in flight for its window time, the five cycles to its slot, the queue and
-the requantizer, about 6 to 7 bins at two lanes. The model gives
+stays in flight for its window time, the six cycles to its slot, the queue and
+the four requantizer stages, about 8 bins at two lanes. The model gives, for
+the workload case,
 
-=====  =========================================
-Depth  Two lanes, cycles a crop, 8 workloads
-=====  =========================================
-6      108.5 to 109.7
-8      101.6 to 102.6 (as with an unbounded FIFO)
-=====  =========================================
+=====  ==========================  ==========================
+Depth  One lane, cycles a crop     Two lanes, cycles a crop
+=====  ==========================  ==========================
+8      196.40                      105.61
+16     196.40                      102.23 (as unbounded)
+=====  ==========================  ==========================
 
-so the FIFO has 8 entries at one or two lanes. At three and four lanes 10
-entries are needed, and the RTL takes 16 to keep the pointers binary.
+The FIFO has 8 entries at one or two lanes. Two lanes lose about 3% to the
+credit at that depth but stay inside the aim of 112. At three and four lanes
+10 entries are needed, and the RTL takes 16 to keep the pointers binary.
 
 Sum queue depth
 ^^^^^^^^^^^^^^^
@@ -228,8 +245,12 @@ Open points
 - The setup's serial multiply needs 32 cycles a box. This is under the
   shortest box time at two lanes (98 cycles), but at four lanes a run of
   conflict-free small boxes could wait for it.
-- Timing is not yet checked. The longest paths expected are the grant chain
-  into the bank address pins, and the grid accumulators' 29-bit add loop.
+- In a trial mapping at one lane (LVT, SS, ideal wires, fanout buffering
+  only) the longest paths are the lane's vertical multiply (886 ps), its
+  edge differences (820 ps) and the requantizer's gain products (811 ps).
+  About 300 ps of the lane path is the buffer chain on the 6-bit weight,
+  which placement should build as a tree. The grid accumulators' 29-bit add
+  loop is at 902 ps.
 
 =====================  ======  ======
 Module                 Cells   Flops

@@ -7,8 +7,9 @@ SCALE_SHIFT = 22
 
 # CYCLE MODEL TIMING, as built in the RTL
 SETUP_CYCLES = 32         # kept_read cycle to the first cycle the box vectors are held
-ACC_LATENCY = 4           # grant cycle to the cycle the lane result reaches the accumulator
+ACC_LATENCY = 5           # grant cycle to the cycle the lane result reaches the accumulator
 REQUANT_CYCLES = {1: 4, 2: 2, 3: 1, 4: 1}
+REQUANT_DEPTH = 2         # cycles from the last group's product to its FIFO write
 QUEUE_DEPTH = 3           # completed bin sums held for the requantizer
 FIFO_DEPTH = {1: 8, 2: 8, 3: 16, 4: 16}
 
@@ -277,7 +278,7 @@ def pass_cycles(entries, lanes, fifo_depth=None, stats=None):
         if requant_start:
             requant_left = requant_cycles
             pop_events[cycle + requant_cycles - 1] = True
-            write_events[cycle + requant_cycles] = True
+            write_events[cycle + requant_cycles + REQUANT_DEPTH] = True
         if requant_left:
             requant_left -= 1
         pop = pop_events.pop(cycle, False)

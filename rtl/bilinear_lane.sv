@@ -19,8 +19,10 @@ module bilinear_lane (
 
   logic                rst_n_q;
   logic                tap_valid;
+  logic                edge_valid;
   logic                row_valid;
   logic                tap_clk;
+  logic                edge_clk;
   logic                row_clk;
   logic                sample_clk;
 
@@ -33,14 +35,29 @@ module bilinear_lane (
   logic                parity_q;
   logic                last_box_q;
 
-  // Horizontal results by row parity
-  logic signed [14:0]  row_q [2][8];
+  // Top-left pixel and the differences along the edges of the cell
+  logic signed [7:0]   corner [8];
+  logic signed [8:0]   across [8];               // top right - top left
+  logic signed [8:0]   down [8];                 // bottom left - top left
+  logic signed [9:0]   twist [8];                // bottom edge difference - top edge difference
+  logic [5:0]          edge_fx;
+  logic [5:0]          edge_fy;
+  logic                edge_parity;
+  logic                edge_last_box;
+
+  // Top row and the vertical difference
+  logic signed [14:0]  top [8];
+  logic signed [15:0]  rise [8];                 // bottom row - top row
   logic [5:0]          row_fy;
-  logic                row_y_odd;
   logic                row_parity;
   logic                row_last_box;
 
-  logic signed [14:0]  row_next [2][8];
+  logic signed [7:0]   corner_next [8];
+  logic signed [8:0]   across_next [8];
+  logic signed [8:0]   down_next [8];
+  logic signed [9:0]   twist_next [8];
+  logic signed [14:0]  top_next [8];
+  logic signed [15:0]  rise_next [8];
   logic signed [19:0]  sample_next [8];
 
   always_ff @(posedge clk) begin
@@ -50,11 +67,13 @@ module bilinear_lane (
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       tap_valid <= 1'b0;
+      edge_valid <= 1'b0;
       row_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       tap_valid <= grant_valid;
-      row_valid <= tap_valid;
+      edge_valid <= tap_valid;
+      row_valid <= edge_valid;
       result_valid <= row_valid;
     end
   end
@@ -77,47 +96,71 @@ module bilinear_lane (
     last_box_q <= last_box;
   end
 
-  // HORIZONTAL: (64 - fx) left + fx right, formed as 64 left + fx (right - left)
+  // EDGE DIFFERENCES
   always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      for (int c = 0; c < 8; c++) begin
-        logic signed [7:0]  left;
-        logic signed [7:0]  right;
-        logic signed [8:0]  difference;
-        left = tap_q[2 * r + (x_odd_q ? 1 : 0)][8 * c +: 8];
-        right = tap_q[2 * r + (x_odd_q ? 0 : 1)][8 * c +: 8];
-        difference = 9'(right) - 9'(left);
-        row_next[r][c] = (15'(left) <<< 6) + 15'($signed({1'b0, fx_q}) * difference);
-      end
+    for (int c = 0; c < 8; c++) begin
+      logic signed [7:0]  top_left;
+      logic signed [7:0]  top_right;
+      logic signed [7:0]  bottom_left;
+      logic signed [7:0]  bottom_right;
+      top_left = tap_q[2 * (y_odd_q ? 1 : 0) + (x_odd_q ? 1 : 0)][8 * c +: 8];
+      top_right = tap_q[2 * (y_odd_q ? 1 : 0) + (x_odd_q ? 0 : 1)][8 * c +: 8];
+      bottom_left = tap_q[2 * (y_odd_q ? 0 : 1) + (x_odd_q ? 1 : 0)][8 * c +: 8];
+      bottom_right = tap_q[2 * (y_odd_q ? 0 : 1) + (x_odd_q ? 0 : 1)][8 * c +: 8];
+      corner_next[c] = top_left;
+      across_next[c] = 9'(top_right) - 9'(top_left);
+      down_next[c] = 9'(bottom_left) - 9'(top_left);
+      twist_next[c] = 10'(bottom_right) - 10'(bottom_left) - 10'(top_right) + 10'(top_left);
+    end
+  end
+
+  clock_gate u_edge_gate (
+    .clk       (clk),
+    .enable    (tap_valid),
+    .scan_en   (scan_en),
+    .gated_clk (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk) begin
+    corner <= corner_next;
+    across <= across_next;
+    down <= down_next;
+    twist <= twist_next;
+    edge_fx <= fx_q;
+    edge_fy <= fy_q;
+    edge_parity <= parity_q;
+    edge_last_box <= last_box_q;
+  end
+
+  // HORIZONTAL: top = 64 top left + fx across, rise = 64 down + fx twist
+  // The rise is bottom - top of the usual two-row form. It fits 16 bits
+  // although its two terms do not, so it is formed modulo 2**16.
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      top_next[c] = (15'(corner[c]) <<< 6) + 15'($signed({1'b0, edge_fx}) * across[c]);
+      rise_next[c] = (16'(down[c]) <<< 6) + 16'($signed({1'b0, edge_fx}) * twist[c]);
     end
   end
 
   clock_gate u_row_gate (
     .clk       (clk),
-    .enable    (tap_valid),
+    .enable    (edge_valid),
     .scan_en   (scan_en),
     .gated_clk (row_clk)
   );
 
   always_ff @(posedge row_clk) begin
-    row_q <= row_next;
-    row_fy <= fy_q;
-    row_y_odd <= y_odd_q;
-    row_parity <= parity_q;
-    row_last_box <= last_box_q;
+    top <= top_next;
+    rise <= rise_next;
+    row_fy <= edge_fy;
+    row_parity <= edge_parity;
+    row_last_box <= edge_last_box;
   end
 
-  // VERTICAL: 64 top + fy (bottom - top), in units of 1/4096
+  // VERTICAL: 64 top + fy rise, in units of 1/4096
   always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      logic signed [14:0] top;
-      logic signed [14:0] bottom;
-      logic signed [15:0] difference;
-      top = row_y_odd ? row_q[1][c] : row_q[0][c];
-      bottom = row_y_odd ? row_q[0][c] : row_q[1][c];
-      difference = 16'(bottom) - 16'(top);
-      sample_next[c] = 20'((22'(top) <<< 6) + $signed({1'b0, row_fy}) * difference);
-    end
+    for (int c = 0; c < 8; c++)
+      sample_next[c] = 20'((22'(top[c]) <<< 6) + $signed({1'b0, row_fy}) * rise[c]);
   end
 
   clock_gate u_sample_gate (

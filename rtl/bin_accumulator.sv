@@ -36,6 +36,7 @@ module bin_accumulator
   logic signed [SUM_W-1:0]  slot_sum [2][8];
   logic                     slot_last [2];
   logic signed [SUM_W-1:0]  slot_next [2][8];
+  logic signed [SUM_W-1:0]  incoming [2][8];
   logic [2:0]               arriving [2];
   logic                     arriving_last [2];
 
@@ -53,6 +54,12 @@ module bin_accumulator
   logic                     start;
   logic                     active;
   logic [GROUP_W-1:0]       group;
+  logic                     operand_valid;
+  logic                     operand_final;
+  logic                     operand_last;
+  logic [GROUP_W-1:0]       operand_group;
+  logic signed [SUM_W-1:0]  operand [CHANNELS];
+  logic                     operand_clk;
   logic                     product_valid;
   logic                     product_final;
   logic                     product_last;
@@ -60,6 +67,13 @@ module bin_accumulator
   logic signed [29:0]       product_low [CHANNELS];
   logic signed [29:0]       product_high [CHANNELS];
   logic                     product_clk;
+  logic                     rounded_valid;
+  logic                     rounded_final;
+  logic                     rounded_last;
+  logic [GROUP_W-1:0]       rounded_group;
+  logic signed [16:0]       rounded [CHANNELS];
+  logic signed [16:0]       rounded_next [CHANNELS];
+  logic                     rounded_clk;
   logic [7:0]               quantized [CHANNELS];
   logic [63:0]              held;
   logic                     held_clk;
@@ -82,7 +96,8 @@ module bin_accumulator
 
   // SLOT ADDERS
   // A slot whose count is 0 or that is pushed this cycle starts from zero,
-  // so a pushed sum never has to be cleared.
+  // so a pushed sum never has to be cleared. The choice is made after the
+  // adder to keep the push decode off the carry path.
   assign push = count[head] == 3'd4;
 
   always_comb begin
@@ -90,14 +105,20 @@ module bin_accumulator
       arriving[s] = '0;
       arriving_last[s] = 1'b0;
       for (int c = 0; c < 8; c++)
-        slot_next[s][c] = (count[s] == 3'd0 || (push && head == 1'(s))) ? '0 : slot_sum[s][c];
+        incoming[s][c] = '0;
       for (int l = 0; l < LANES; l++) begin
         if (lane_valid[l] && lane_parity[l] == 1'(s)) begin
           arriving[s] = arriving[s] + 3'd1;
           arriving_last[s] = lane_last_box[l];
           for (int c = 0; c < 8; c++)
-            slot_next[s][c] = slot_next[s][c] + SUM_W'($signed(lane_result[l][c]));
+            incoming[s][c] = incoming[s][c] + SUM_W'($signed(lane_result[l][c]));
         end
+      end
+      for (int c = 0; c < 8; c++) begin
+        if (count[s] == 3'd0 || (push && head == 1'(s)))
+          slot_next[s][c] = incoming[s][c];
+        else
+          slot_next[s][c] = slot_sum[s][c] + incoming[s][c];
       end
     end
   end
@@ -188,9 +209,13 @@ module bin_accumulator
     if (!rst_n_q) begin
       busy <= 1'b0;
       phase <= '0;
+      operand_valid <= 1'b0;
       product_valid <= 1'b0;
+      rounded_valid <= 1'b0;
     end else begin
-      product_valid <= active;
+      operand_valid <= active;
+      product_valid <= operand_valid;
+      rounded_valid <= product_valid;
       if (pop) begin
         busy <= 1'b0;
         phase <= '0;
@@ -201,43 +226,78 @@ module bin_accumulator
     end
   end
 
-  // STAGE 1: the sum times each gain byte
-  clock_gate u_product_gate (
+  // STAGE 1: the channel group's sums
+  clock_gate u_operand_gate (
     .clk       (clk),
     .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    for (int k = 0; k < CHANNELS; k++)
+      operand[k] <= queue_sum[read_pointer][CHANNELS * int'(group) + k];
+    operand_group <= group;
+    operand_final <= group == GROUP_W'(GROUPS - 1);
+    operand_last <= queue_last[read_pointer];
+  end
+
+  // STAGE 2: each sum times each gain byte
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (operand_valid),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
     for (int k = 0; k < CHANNELS; k++) begin
-      product_low[k] <= 30'(queue_sum[read_pointer][CHANNELS * int'(group) + k] * $signed({1'b0, gain[7:0]}));
-      product_high[k] <= 30'(queue_sum[read_pointer][CHANNELS * int'(group) + k] * $signed({1'b0, gain[15:8]}));
+      product_low[k] <= 30'(operand[k] * $signed({1'b0, gain[7:0]}));
+      product_high[k] <= 30'(operand[k] * $signed({1'b0, gain[15:8]}));
     end
-    product_group <= group;
-    product_final <= group == GROUP_W'(GROUPS - 1);
-    product_last <= queue_last[read_pointer];
+    product_group <= operand_group;
+    product_final <= operand_final;
+    product_last <= operand_last;
   end
 
-  // STAGE 2: round half to even at bit 22, then saturate
+  // STAGE 3: round half to even at bit 22
   always_comb begin
     for (int k = 0; k < CHANNELS; k++) begin
       logic signed [37:0] product;
-      logic signed [16:0] rounded;
       product = (38'(product_high[k]) <<< 8) + 38'(product_low[k]);
-      rounded = 17'($signed(product[37:22])) + 17'(product[21] && (product[22] || product[20:0] != '0));
-      if (rounded > 17'sd127)
+      rounded_next[k] = 17'($signed(product[37:22])) + 17'(product[21] && (product[22] || product[20:0] != '0));
+    end
+  end
+
+  clock_gate u_rounded_gate (
+    .clk       (clk),
+    .enable    (product_valid),
+    .scan_en   (scan_en),
+    .gated_clk (rounded_clk)
+  );
+
+  always_ff @(posedge rounded_clk) begin
+    rounded <= rounded_next;
+    rounded_group <= product_group;
+    rounded_final <= product_final;
+    rounded_last <= product_last;
+  end
+
+  // STAGE 4: saturate to INT8 and collect the beat
+  always_comb begin
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (rounded[k] > 17'sd127)
         quantized[k] = 8'h7F;
-      else if (rounded < -17'sd128)
+      else if (rounded[k] < -17'sd128)
         quantized[k] = 8'h80;
       else
-        quantized[k] = rounded[7:0];
+        quantized[k] = rounded[k][7:0];
     end
   end
 
   clock_gate u_held_gate (
     .clk       (clk),
-    .enable    (product_valid && !product_final),
+    .enable    (rounded_valid && !rounded_final),
     .scan_en   (scan_en),
     .gated_clk (held_clk)
   );
@@ -245,7 +305,7 @@ module bin_accumulator
   // Constant byte positions for each group, because Yosys mis-reads a variable part-select written in a loop.
   always_ff @(posedge held_clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      if (product_group == GROUP_W'(g)) begin
+      if (rounded_group == GROUP_W'(g)) begin
         for (int k = 0; k < CHANNELS; k++)
           held[8 * (CHANNELS * g + k) +: 8] <= quantized[k];
       end
@@ -259,7 +319,7 @@ module bin_accumulator
       beat_data[8 * (CHANNELS * (GROUPS - 1) + k) +: 8] = quantized[k];
   end
 
-  assign beat_valid = product_valid && product_final;
-  assign beat_last = product_last;
+  assign beat_valid = rounded_valid && rounded_final;
+  assign beat_last = rounded_last;
 
 endmodule
