@@ -4,7 +4,7 @@ NAME := shad_rroi
 CONFIG := signoff/$(NAME).toml
 JOBS ?= 8
 
-.PHONY: all cases unit bench function early ci ci-function ci-flow signoff clean
+.PHONY: all cases unit bench function ci ci-function ci-flow signoff clean
 
 all: ci
 
@@ -29,13 +29,10 @@ bench:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
-early: $(FLOW_RESULTS)/3_3_place_gp.odb
-	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
-
 # CONTINUOUS INTEGRATION
 ci-function: function
 
-ci-flow: flow-ci early
+ci-flow: flow-ci
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow JOBS=6 NUM_CORES=8
