@@ -37,6 +37,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# The IoU and decoder tables are constant ROMs (7,168 bits at most) that map to logic, not to memories.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
 # FLOORPLAN
 # The outline comes from the first synthesis of the full RTL (outline.mk, then frozen in flow/outline.mk).
 ifneq ($(FLOW_VARIANT),scratch)
@@ -59,7 +62,9 @@ export SETUP_SLACK_MARGIN = 0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(SHAD_RROI_SCRIPTS)/place_checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(SHAD_RROI_SCRIPTS)/supply_connect.tcl
+export POST_RESIZE_TCL = $(SHAD_RROI_SCRIPTS)/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(SHAD_RROI_SCRIPTS)/supply_connect.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -10,18 +10,22 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/shad_rroi/$(FLOW_VARIANT)
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# With SYNTH_SLVT = 0, synthesis maps to LVT and RVT only, and SLVT enters through timing repair alone.
+SYNTH_SLVT ?= 0
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) $(if $(filter 0,$(SYNTH_SLVT)),*_ASAP7_75t_SL)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_EXTRA)
 
-OPENROAD_RUN = FLOW_VARIANT=$(FLOW_VARIANT) PLACE_SITE=asap7sc7p5t RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
-  openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+OPENROAD_RUN = FLOW_VARIANT=$(FLOW_VARIANT) PLACE_SITE=asap7sc7p5t SHAD_RROI_SDC_DIR=$(CURDIR)/flow/constraints \
+  RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth outline outline-freeze floorplan place-global place flow-ci flow-checks flow-timing flow-clean
+.PHONY: synth outline outline-freeze floorplan place-global place flow-ci flow-checks flow-early flow-timing flow-targets flow-ir flow-clean
 
 # SYNTHESIS
 synth:
-	$(ORFS) synth
+	$(ORFS) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' synth
 
 # OUTLINE
 # The frozen outline in flow/outline.mk wins over the one derived from this variant's synthesis.
@@ -43,23 +47,58 @@ floorplan: synth outline
 	@if [ -f $(FLOW_RESULTS)/2_1_floorplan.odb ] && [ $(FLOW_OUTLINE) -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then \
 	  rm -f $(FLOW_RESULTS)/2_*; fi
 	$(ORFS) floorplan
+	@if [ $(FLOW_OUTLINE) = $(FLOW_RESULTS)/outline.mk ] && [ $(FLOW_RESULTS)/1_synth.odb -nt $(FLOW_OUTLINE) ]; then \
+	  echo "The RTL changed during the run and synthesis is newer than the outline: run make floorplan again."; \
+	  exit 1; fi
 
 place-global: floorplan
 	$(ORFS) 3_3_place_gp
 
 place: floorplan
 	$(ORFS) place
+	$(ORFS) place_repair_timing
 
 # CHECKS
-flow-checks: $(FLOW_RESULTS)/3_3_place_gp.odb
-	$(OPENROAD_RUN) flow/scripts/ci_checks.tcl 2>&1 | tee $(FLOW_LOGS)/ci_checks.log
-	$(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log
+flow-checks:
+	for mode in func shift flow grid; do \
+	  CHECK_MODE=$$mode $(OPENROAD_RUN) flow/scripts/ci_checks.tcl > $(FLOW_LOGS)/ci_checks_$$mode.log 2>&1 || \
+	  { tail -40 $(FLOW_LOGS)/ci_checks_$$mode.log; exit 1; }; tail -1 $(FLOW_LOGS)/ci_checks_$$mode.log; done
+	$(OPENROAD_RUN) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1 || \
+	  { cat $(FLOW_LOGS)/check_floorplan.log; exit 1; }
+	cat $(FLOW_LOGS)/check_floorplan.log
 
-flow-ci: place-global
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-checks
+flow-early:
+	signoff run signoff/shad_rroi.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
+# CI skips the stage metrics reports, about a minute and a half at global placement.
+flow-ci:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-global FLOW_EXTRA=SKIP_REPORT_METRICS=1
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-checks flow-early
+
+# REPORTS
 flow-timing:
-	$(OPENROAD_RUN) flow/scripts/timing_report.tcl 2>&1 | tee $(FLOW_REPORTS)/timing_summary.txt
+	$(OPENROAD_RUN) flow/scripts/timing_report.tcl > $(FLOW_REPORTS)/timing_summary.txt 2>&1
+	grep -v 'STA-1212' $(FLOW_REPORTS)/timing_summary.txt
+
+# Project targets on the placed database: IoU stage spread, register fanout and SLVT share.
+FLOW_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLOW_SS_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(FLOW_LIB_DIR)/fakeram_256x64.lib $(FLOW_LIB_DIR)/fakeram7_128x64.lib
+FLOW_PLACED = $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+
+flow-targets:
+	ODB=$(FLOW_PLACED) SDC=flow/constraints/shad_rroi_func.sdc LIBS="$(FLOW_SS_LIBS)" \
+	  RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl REPORT=$(FLOW_REPORTS)/stage_spread.txt \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/stage_spread.tcl > $(FLOW_LOGS)/stage_spread.log 2>&1; \
+	  cat $(FLOW_REPORTS)/stage_spread.txt; tail -2 $(FLOW_LOGS)/stage_spread.log
+	ODB=$(FLOW_PLACED) LIBS="$(FLOW_SS_LIBS)" REPORT=$(FLOW_REPORTS)/register_fanout.txt \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/register_fanout.tcl > $(FLOW_LOGS)/register_fanout.log 2>&1; \
+	  head -20 $(FLOW_REPORTS)/register_fanout.txt; tail -2 $(FLOW_LOGS)/register_fanout.log
+	python3 scripts/vt_share.py $(FLOW_RESULTS)/1_2_yosys.v
+
+flow-ir:
+	$(OPENROAD_RUN) flow/scripts/ir_estimate.tcl > $(FLOW_REPORTS)/ir_estimate.txt 2>&1
+	grep -E 'PSM-|Total|Worstcase|Average' $(FLOW_REPORTS)/ir_estimate.txt
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/asap7/shad_rroi/$(FLOW_VARIANT) $(FLOW_LOGS) $(FLOW_REPORTS) \

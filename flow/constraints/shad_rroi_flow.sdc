@@ -2,7 +2,5 @@
 set ::scan_en_free 1
 source [file join $::env(SHAD_RROI_SDC_DIR) shad_rroi_func.sdc]
 
-# scan_en settles over ten functional cycles in shift, so its setup is relaxed to match the 10 ns shift clock.
-set_multicycle_path 10 -setup -from [get_ports scan_en]
-# Hold stays at the launch edge for the relaxed scan_en paths.
-set_multicycle_path 9 -hold -from [get_ports scan_en]
+# scan_en only changes between shift and capture, so its paths get the 6 ns that the 10 ns shift clock leaves after the 4 ns port budget, in both domains.
+set_max_delay 6000 -from [get_ports scan_en]

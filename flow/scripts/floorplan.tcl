@@ -76,22 +76,38 @@ namespace eval ::floorplan {
     lassign [master_size fakeram_256x64] bank_width bank_height
     set channel 14.04
     set tile_x [expr {$core_lx + 12.0 * $scale}]
-    set pair_width [expr {2 * $bank_width + $channel}]
+
+    # Columns from west to east: each starts at or past the east edge of the one before, so no two banks
+    # overlap after snapping to the site grid.
+    set columns {}
+    set x $tile_x
+    foreach orientation {MY R0 MY R0} {
+      set x [lindex [legal_location fakeram_256x64 $x $core_ly] 0]
+      lappend columns $x $orientation
+      set x [expr {$x + $bank_width + ($orientation eq "MY" ? $channel : 0.0)}]
+    }
 
     set bank_slots {
-      0 {0 1 MY} 1 {0 1 R0} 2 {0 0 MY} 3 {0 0 R0}
-      4 {1 1 MY} 5 {1 1 R0} 6 {1 0 MY} 7 {1 0 R0}
+      0 {0 1} 1 {1 1} 2 {0 0} 3 {1 0}
+      4 {2 1} 5 {3 1} 6 {2 0} 7 {3 0}
     }
-    set channels {}
     set tile_top $core_ly
     foreach {index slot} $bank_slots {
-      lassign $slot pair level orientation
-      set x [expr {$tile_x + $pair * $pair_width + ($orientation eq "R0" ? $bank_width + $channel : 0.0)}]
+      lassign $slot column level
+      lassign [lrange $columns [expr {2 * $column}] [expr {2 * $column + 1}]] x orientation
       set y [expr {$core_ly + $level * ($bank_height + $row_height)}]
       lassign [place_at [lindex $banks $index] $x $y $orientation] x y
       set tile_top [expr {max($tile_top, $y + $bank_height)}]
-      if {$orientation eq "MY"} { dict lappend channels $pair [expr {$x + $bank_width}] }
-      if {$orientation eq "R0"} { dict lappend channels $pair $x }
+    }
+
+    # PIN CHANNELS
+    # The placer packs pin channels with unrelated logic and routing then overflows at their mouths. A soft
+    # blockage keeps global placement out, while legalization and repair may still use the channel for the
+    # SRAMs' drivers and hold buffers. A partial blockage does not serve: the detailed placer treats it as hard.
+    foreach {west east} {0 1 2 3} {
+      set left [expr {[lindex $columns [expr {2 * $west}]] + $bank_width}]
+      set right [lindex $columns [expr {2 * $east}]]
+      create_blockage -region [list $left $core_ly $right $tile_top] -soft
     }
 
     # KEPT LIST
@@ -113,15 +129,6 @@ namespace eval ::floorplan {
     set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
     foreach name [concat $banks $kept] {
       odb::dbBox_create [$block findInst $name] $halo_x $halo_y $halo_x $halo_y
-    }
-
-    # CHANNEL DENSITY
-    # The placer packs pin channels with unrelated logic and routing then overflows at their mouths, so each
-    # channel admits only half the usual density.
-    dict for {pair edges} $channels {
-      set left [tcl::mathfunc::min {*}$edges]
-      set right [tcl::mathfunc::max {*}$edges]
-      create_blockage -region [list $left $core_ly $right $tile_top] -max_density 50
     }
   }
 }

@@ -1,11 +1,11 @@
-# Every DFFHQN becomes the SDFH of the same drive: SE on scan_en, and SI on its own QN until the chains are
-# stitched. Both cells give QN, and SDFH passes D while SE is low.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} { error "scan_en drives no net" }
 
+# Each DFFHQN becomes the SDFH of the same drive, which gives the same QN while SE is low. SI takes the
+# flop's own QN until the chains are stitched.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
