@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one flow run on the full design at 1.0 GHz. Timing is setup at SS
+in the functional mode with the placement's wire estimates, 5% OCV and 30 ps of
+uncertainty (``flow/scripts/timing_report.tcl``). Overflow is the global
+placer's estimate until a global route exists. Area is the placed standard-cell
+area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (variant)
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - ``base``
+     - LANES = 1, before the sampler and IoU retiming
+     - detailed placement
+     - not read
+     - not read
+     - not read
+     - 0.37% of tiles (placer)
+     - not routed
+     - 96,595 synthesized
+     - 12,791 synthesized
+     - ``trial_synthesis.rst``
+   * - ``lvt_synth``
+     - same, synthesis without SLVT
+     - detailed placement
+     - -403.0
+     - -68,533
+     - 9.4
+     - not read
+     - not routed
+     - not read
+     - not read
+     - ``placement.rst``
+   * - ``cur``
+     - commit "Sampler: lane lerp over four stages"
+     - detailed placement
+     - -82.1
+     - -6,419
+     - 15.8
+     - 0.41% of tiles (placer)
+     - not routed
+     - 99,264 synthesized
+     - 13,133 synthesized
+     - ``placement.rst``
+   * - ``cur``
+     - same
+     - timing repair after placement
+     - -2.8
+     - -14.3
+     - 15.8
+     - 0.41% of tiles (placer)
+     - not routed
+     - 105,070 placed
+     - 14,253 placed
+     - ``placement.rst``
