@@ -91,7 +91,10 @@ wrappers                ``sram_256x64``, ``sram_128x64``, ``clock_gate``,
 
 The sizing parameter is ``LANES`` in ``rtl/shad_rroi_pkg.sv`` (1 to 4, planned
 2). A count above two is taken only where the grant-rule model meets the scaled
-rate of 256 / LANES cycles a crop.
+rate of 256 / LANES cycles a crop. The trial synthesis gave about twice the
+cells estimated above (96,600 at one lane, with 18,000 in the lane and 12,000 in
+the requantizer), so we set ``LANES = 1``, the count nearest to 50,000 placed
+cells. One lane needs 196 cycles a crop on the workload, against 256.
 
 Suppression scheduling
 ~~~~~~~~~~~~~~~~~~~~~~
