@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD_RUN = FLOW_VARIANT=$(FLOW_VARIANT) PLACE_SITE=asap7sc7p5t SHAD_RROI_SDC_DIR=$(CURDIR)/flow/constraints \
   RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth outline outline-freeze floorplan place-global place flow-ci flow-checks flow-early flow-timing flow-targets flow-ir flow-clean
+.PHONY: scan-stitch synth outline outline-freeze floorplan place-global place flow-ci flow-checks flow-early flow-timing flow-targets flow-ir flow-clean
 
 # SYNTHESIS
 synth:
@@ -43,6 +43,9 @@ outline-freeze: $(FLOW_RESULTS)/outline.mk
 # FLOORPLAN AND PLACEMENT
 # Each target restarts from the newest saved stage database that is still up to date.
 # ORFS does not see the outline as an input of the floorplan, so a newer outline drops the floorplan stages.
+# Synthesis must finish before the outline is derived, also under make -j.
+.NOTPARALLEL: floorplan
+
 floorplan: synth outline
 	@if [ -f $(FLOW_RESULTS)/2_1_floorplan.odb ] && [ $(FLOW_OUTLINE) -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then \
 	  rm -f $(FLOW_RESULTS)/2_*; fi
@@ -95,6 +98,13 @@ flow-targets:
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/register_fanout.tcl > $(FLOW_LOGS)/register_fanout.log 2>&1; \
 	  head -20 $(FLOW_REPORTS)/register_fanout.txt; tail -2 $(FLOW_LOGS)/register_fanout.log
 	python3 scripts/vt_share.py $(FLOW_RESULTS)/1_2_yosys.v
+
+# Scan chains stitched by placement on the repaired placement (not yet part of the placement target).
+scan-stitch: $(FLOW_PLACED)
+	SCAN_STITCH_ODB=$(FLOW_PLACED) SCAN_STITCH_OUTPUT=$(FLOW_RESULTS)/3_7_scan_stitch.odb SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/scan_stitch.tcl > $(FLOW_LOGS)/scan_stitch.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/scan_stitch.log; exit 1; }
+	grep FLW- $(FLOW_LOGS)/scan_stitch.log
 
 flow-ir:
 	$(OPENROAD_RUN) flow/scripts/ir_estimate.tcl > $(FLOW_REPORTS)/ir_estimate.txt 2>&1
