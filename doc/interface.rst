@@ -190,7 +190,7 @@ The register port is a four-phase handshake on ``cfg_clk``:
 3. The requester lowers ``cfg_req``, and the block lowers ``cfg_ack``.
 4. A new request may start once ``cfg_ack`` is low.
 
-An access takes about four ``cfg_clk`` cycles from request to acknowledge,
+An access takes about five ``cfg_clk`` cycles (24.5 ns in the bench) from request to acknowledge,
 because the request and the acknowledge each pass a two-flop synchronizer.
 
 Registers
