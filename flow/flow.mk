@@ -14,7 +14,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 SYNTH_SLVT ?= 0
 FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) $(if $(filter 0,$(SYNTH_SLVT)),*_ASAP7_75t_SL)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_EXTRA)
 
@@ -43,7 +43,7 @@ outline-freeze: $(FLOW_RESULTS)/outline.mk
 # FLOORPLAN AND PLACEMENT
 # Each target restarts from the newest saved stage database that is still up to date.
 # ORFS does not see the outline as an input of the floorplan, so a newer outline drops the floorplan stages.
-# Synthesis must finish before the outline is derived, also under make -j.
+# Synthesis must finish before the outline is derived, also under make -j, and ORFS itself runs serially.
 .NOTPARALLEL: floorplan
 
 floorplan: synth outline
