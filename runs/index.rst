@@ -65,3 +65,14 @@ area without the macros.
      - 105,070 placed
      - 14,253 placed
      - ``placement.rst``
+   * - ``cur``
+     - same, unstitched
+     - stock clock tree and global route, stopped in repair
+     - -278.6
+     - -78,159
+     - not read
+     - 0 (global route), M6 14.4%
+     - not routed
+     - not read
+     - not read
+     - ``cts_first.rst``
