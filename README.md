@@ -70,8 +70,12 @@ detailed placement) and `make signoff` (every check, outside CI).
 
 ## Open
 
-- The clock tree, scan stitching, routing, GDS and the full `signoff run` have
-  not been run, so nothing is signed off. `signoff/pending` lists the project's
+- The project's clock stage, detailed routing, GDS and the full `signoff run`
+  have not been run, so nothing is signed off. A stock clock tree and global
+  route showed no routing overflow (M6 at 14%) but stalled in repair, because
+  the port budgets were not read again after the tree (`runs/cts_first.rst`).
+  Scan chains are stitched by a separate target (`make scan-stitch`,
+  `runs/scan_stitch.rst`) and are not yet part of the placement run. `signoff/pending` lists the project's
   own checks that miss today.
 - The IoU stage spread is 178 ps at placement against 150 ps after routing.
 - The placed design has about twice the plan's 50,000 cells (one lane; the
