@@ -128,8 +128,8 @@ def mixed_case():
     rng = random.Random(2)
     frames = []
 
-    # empty frame, one pass over an empty list
-    frames.append(frame([0], 128, 1, 0x0100))
+    # empty frame, eight passes over an empty list, each taking its tile
+    frames.append(frame([0], 128, 8, 0x0100))
 
     # every candidate after the first suppressed
     base = (30 * 16, 16 * 16, 20 * 16, 10 * 16, 40)
