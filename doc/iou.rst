@@ -193,6 +193,25 @@ propagate adder in the next stage. The y-slab and area trees stop at three
 rows instead of two, and the stage after them starts with the last row of
 full adders.
 
+Two steps sit one stage away from where the arithmetic puts them, so that
+the tight stages 1 and 21 hand work to stages 2 and 20:
+
+- Stage 1 loads the offsets wrapped to 15 bits, with one flag for each
+  limit (``s01_rotate_high``, ``s01_rotate_low``). The saturation select
+  sits in front of the rotation trees, where the SRAM data no longer pays
+  for it. The sizes of the second pass never set a flag.
+- The margin tree adds out the low 8 bits of its two rows
+  (``RESOLVE`` of ``iou_booth_tree``) and passes their carry out as its third
+  row. Stage 20 registers the upper 32 bits of both rows and that carry
+  (``s20_margin_low_carry``), and stage 21 adds only the upper bits.
+
+We keep the carry-out adder inside the tree module. The flow maps every
+module on its own, and the adders at the top of ``iou_unit`` come out near
+700 ps whatever their width (30 bits in stage 19, 40 bits in stage 21), which
+looks like area recovery up to the deepest top-level path. An adder after the
+tree at the top level would likely be stretched the same way, further than
+stage 20 can take.
+
 Every stage register carries its cycle number in its name (``s05_`` and so
 on), which the timing scripts use to group paths by stage. The decision
 register holds the inverted decision (``s21_keep``), because a register
@@ -207,11 +226,11 @@ stages 2, 6, 10, 14 and 18.
 Cycle Work                                                         Registers
 ===== ============================================================ ==================
 0     pair accepted, SRAM read                                     ``stage_valid``
-1     offsets and saturation, angle difference, rotation operands  ``s01_*``
-2     tables, swap, area sum, products ``dx cos``, ``dy sin``,     ``s02_*``
-      ``-dx sin``, ``dy cos``
-3     products ``w cos``, ``w sin``, ``h sin``, ``h cos``,         ``s03_*``
-      centre adds
+1     offsets and limit flags, angle difference, rotation operands ``s01_*``
+2     tables, swap, area sum, saturation, products ``dx cos``,     ``s02_*``
+      ``dy sin``, ``-dx sin``, ``dy cos``
+3     products ``w cos``, ``w sin``, ``h sin``, ``h cos``          ``s03_*``
+      (limit flags clear), centre adds
 4     half-extent adds                                             ``s04_half``
 5     half diagonals                                               ``s05_*``
 6     corners, x sides, x offsets                                  ``s06_*``
@@ -228,8 +247,8 @@ Cycle Work                                                         Registers
 17    area tree, lanes 2 and 3, first two passes to two rows       ``s17_*``
 18    ``2A`` adds, ``I``                                           ``s18_*``
 19    ``U``                                                        ``s19_union``
-20    margin tree ``256 I - T U - 1``                              ``s20_margin_*``
-21    margin sign, decision                                        ``s21_keep``
+20    margin tree ``256 I - T U - 1``, low 8 bits added            ``s20_margin_*``
+21    sign of the upper 32 bits, decision                          ``s21_keep``
 ===== ============================================================ ==================
 
 Multipliers: four 15 x 14 (rotation, two passes), four for the x slab and four
@@ -293,12 +312,31 @@ kept box arrives 250 ps into cycle 1 (the SRAM's clock to output is 218 ps).
 =========== ==================================================================
 Result      Value
 =========== ==================================================================
-Cells       29,932 after synthesis, 1,465 more buffers from the resizer
-Flip-flops  4,010
-Stages 1-21 472 to 742 ps, worst in stage 1 (offsets on the SRAM data)
+Cells       29,846 after synthesis, 1,506 more buffers from the resizer
+Flip-flops  4,003
+Stages 1-21 467 to 805 ps, worst in stages 7 and 8 (x-slab tree)
 =========== ==================================================================
 
-The trees now end at 650 to 740 ps. The stages holding only a carry
-propagate adder (4, 5, 9, 19, 21) are the short ones at 470 to 540 ps, and
-their delay moves by up to 90 ps between runs with the logic unchanged, so
-the spread of the trial is only a rough guide to the placed design.
+Moving the saturation into stage 2 and the low margin bits into stage 20
+changed the stages around them as follows (arrival in ps):
+
+===== ====== ===== ===========================================
+Stage Before After Change
+===== ====== ===== ===========================================
+1     742    653   saturation select moved out
+2, 3  671    667   saturation select in front of the trees
+20    650    616   low 8 margin bits added in the tree module
+21    472    467   upper 32 bits only
+===== ====== ===== ===========================================
+
+The trial does not show stage 20 growing, since it flattens the design and
+maps it as one. The flow keeps the modules apart, and in a synthesis run
+like the flow's, with a rough placement and no timing repair, the change took
+about 180 ps from the slack of stage 20 and 100 to 160 ps from stages 2
+and 3.
+
+The trees end at 610 to 805 ps. The stages holding only a carry propagate
+adder (4, 5, 9, 19, 21) are the short ones at 470 to 540 ps. Stages 7, 8 and
+15 to 17 moved by 30 to 110 ps against the run before with their logic
+unchanged, so the spread of the trial is only a rough guide to the placed
+design.

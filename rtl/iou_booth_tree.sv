@@ -5,7 +5,8 @@ module iou_booth_tree #(
   parameter int B_WIDTH = 14,  // multiplier, signed, Booth recoded
   parameter int ADDENDS = 1,
   parameter int WIDTH = 32,    // result modulo 2^WIDTH
-  parameter int OUTPUTS = 2    // carry-save rows out, 2 or 3
+  parameter int OUTPUTS = 2,   // carry-save rows out, 2 or 3
+  parameter int RESOLVE = 0    // low bits added out, see iou_carry_save
 ) (
   input  logic [PRODUCTS-1:0][A_WIDTH-1:0] multiplicand,
   input  logic [PRODUCTS-1:0][B_WIDTH-1:0] multiplier,
@@ -71,7 +72,8 @@ module iou_booth_tree #(
   iou_carry_save #(
     .ROWS    (ROWS),
     .WIDTH   (WIDTH),
-    .OUTPUTS (OUTPUTS)
+    .OUTPUTS (OUTPUTS),
+    .RESOLVE (RESOLVE)
   ) u_reduce (
     .row     (node),
     .sum     (sum),

@@ -2,12 +2,13 @@
 module iou_carry_save #(
   parameter int ROWS = 3,
   parameter int WIDTH = 32,  // modulo 2^WIDTH
-  parameter int OUTPUTS = 2  // rows left, 2 or 3
+  parameter int OUTPUTS = 2,  // rows left, 2 or 3
+  parameter int RESOLVE = 0   // low bits added out, two rows only
 ) (
   input  logic [ROWS-1:0][WIDTH-1:0] row,
   output logic [WIDTH-1:0]           sum,
   output logic [WIDTH-1:0]           carry,
-  output logic [WIDTH-1:0]           third  // zero unless OUTPUTS is 3
+  output logic [WIDTH-1:0]           third  // zero unless OUTPUTS is 3 or RESOLVE is set
 );
 
   // TREE SHAPE
@@ -71,12 +72,24 @@ module iou_carry_save #(
     end
   end
 
-  assign sum = node[LAST];
-  assign carry = node[LAST+1];
-
+  // LOW BITS
+  // With RESOLVE set, the low bits of the two rows are added here and their
+  // carry out is the only bit of the third row, so that the adder after the
+  // register is that much shorter.
   if (OUTPUTS == 3) begin : three_rows
+    assign sum = node[LAST];
+    assign carry = node[LAST+1];
     assign third = node[LAST+2];
+  end else if (RESOLVE > 0) begin : resolved
+    logic [RESOLVE:0] low;
+
+    assign low = {1'b0, node[LAST][RESOLVE-1:0]} + {1'b0, node[LAST+1][RESOLVE-1:0]};
+    assign sum = {node[LAST][WIDTH-1:RESOLVE], low[RESOLVE-1:0]};
+    assign carry = {node[LAST+1][WIDTH-1:RESOLVE], RESOLVE'(0)};
+    assign third = WIDTH'(low[RESOLVE]) << RESOLVE;
   end else begin : two_rows
+    assign sum = node[LAST];
+    assign carry = node[LAST+1];
     assign third = '0;
   end
 

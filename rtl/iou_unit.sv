@@ -32,6 +32,8 @@ module iou_unit (
   localparam int CENTRE_SHIFT = 16 - FRAC - GUARD;
   localparam int HALF_SHIFT = 18 - FRAC - GUARD;
   localparam logic signed [16:0] OFFSET_LIMIT = 17'sd16383;
+  localparam int MARGIN_RESOLVE = 8;        // margin bits added in stage 20
+  localparam int MARGIN_HIGH = AREA_TREE - MARGIN_RESOLVE;
 
   // RESET AND CONTROL
   logic             rst_n_q;
@@ -105,8 +107,8 @@ module iou_unit (
   // STAGE 1: OFFSETS AND ANGLE DIFFERENCE
   logic signed [16:0] offset_x;
   logic signed [16:0] offset_y;
-  logic [14:0]        dx;
-  logic [14:0]        dy;
+  logic [1:0]         above_limit;
+  logic [1:0]         below_limit;
   logic [7:0]         s01_angle;
   logic [27:0]        s01_cand_area;
   logic [27:0]        s01_kept_area;
@@ -118,8 +120,8 @@ module iou_unit (
 
   assign offset_x = $signed({cand_box[15], cand_box[15:0]}) - $signed({kept_box[15], kept_box[15:0]});
   assign offset_y = $signed({cand_box[31], cand_box[31:16]}) - $signed({kept_box[31], kept_box[31:16]});
-  assign dx = (offset_x > OFFSET_LIMIT) ? 15'sd16383 : ((offset_x < -OFFSET_LIMIT) ? -15'sd16383 : offset_x[14:0]);
-  assign dy = (offset_y > OFFSET_LIMIT) ? 15'sd16383 : ((offset_y < -OFFSET_LIMIT) ? -15'sd16383 : offset_y[14:0]);
+  assign above_limit = {offset_y > OFFSET_LIMIT, offset_x > OFFSET_LIMIT};
+  assign below_limit = {offset_y < -OFFSET_LIMIT, offset_x < -OFFSET_LIMIT};
 
   always_ff @(posedge stage_clk[1]) begin
     s01_angle <= cand_box[127:120] - kept_box[127:120];
@@ -180,7 +182,12 @@ module iou_unit (
   // the difference from the operands loaded in stage 2. The cosine of the
   // difference enters as cos - 1, a 14-bit signed value, and the size times
   // one comes back as a shifted addend.
+  // The offsets are loaded wrapped with their limit flags and saturated in
+  // front of the trees, which keeps the select off the SRAM data path of
+  // stage 1. The sizes never set a flag.
   logic [3:0][14:0]            s01_rotate_a;
+  logic [3:0]                  s01_rotate_high;
+  logic [3:0]                  s01_rotate_low;
   logic [3:0][13:0]            s01_rotate_b;
   logic [3:0]                  s01_rotate_negate;
   logic                        rotate_second;
@@ -195,19 +202,27 @@ module iou_unit (
 
   for (genvar j = 0; j < 4; j++) begin : rotate
     localparam bit ALONG_COS = (j == 0 || j == 3);
+    localparam bit ALONG_Y = (j == 1 || j == 3);
     logic [ROTATE_TREE-1:0] addend;
+    logic [14:0]            multiplicand;
 
     always_ff @(posedge rotate_clk) begin
       if (stage_valid[1]) begin
         s01_rotate_a[j] <= (j < 2) ? {2'b00, width} : {2'b00, height};
+        s01_rotate_high[j] <= 1'b0;
+        s01_rotate_low[j] <= 1'b0;
         s01_rotate_b[j] <= ALONG_COS ? {!cosine[13], cosine[12:0]} : sine;
         s01_rotate_negate[j] <= 1'b0;
       end else begin
-        s01_rotate_a[j] <= (j == 1 || j == 3) ? dy : dx;
+        s01_rotate_a[j] <= ALONG_Y ? offset_y[14:0] : offset_x[14:0];
+        s01_rotate_high[j] <= ALONG_Y ? above_limit[1] : above_limit[0];
+        s01_rotate_low[j] <= ALONG_Y ? below_limit[1] : below_limit[0];
         s01_rotate_b[j] <= ALONG_COS ? kept_box[105:92] : kept_box[119:106];
         s01_rotate_negate[j] <= (j == 2);
       end
     end
+
+    assign multiplicand = s01_rotate_high[j] ? 15'sd16383 : (s01_rotate_low[j] ? -15'sd16383 : s01_rotate_a[j]);
 
     if (ALONG_COS) begin : unit_term
       assign addend = rotate_second ? ((ROTATE_TREE'(s01_rotate_a[j]) << 13) | (ROTATE_TREE'(1) << (HALF_SHIFT - 1))) : ROTATE_TREE'(1) << (CENTRE_SHIFT - 1);
@@ -222,7 +237,7 @@ module iou_unit (
       .ADDENDS  (1),
       .WIDTH    (ROTATE_TREE)
     ) u_tree (
-      .multiplicand (s01_rotate_a[j]),
+      .multiplicand (multiplicand),
       .multiplier   (s01_rotate_b[j]),
       .negate       (s01_rotate_negate[j]),
       .addend       (addend),
@@ -905,18 +920,22 @@ module iou_unit (
 
   // STAGE 20: MARGIN
   // The tree forms 256 I - T U - 1, whose sign bit is clear exactly when
-  // 256 I > T U.
-  logic [AREA_TREE-1:0] margin_sum;
-  logic [AREA_TREE-1:0] margin_carry;
-  logic [AREA_TREE-1:0] s20_margin_sum;
-  logic [AREA_TREE-1:0] s20_margin_carry;
+  // 256 I > T U. It also adds out the low bits, so only the upper rows and
+  // one carry go on to stage 21.
+  logic [AREA_TREE-1:0]   margin_sum;
+  logic [AREA_TREE-1:0]   margin_carry;
+  logic [AREA_TREE-1:0]   margin_low_carry;
+  logic [MARGIN_HIGH-1:0] s20_margin_sum;
+  logic [MARGIN_HIGH-1:0] s20_margin_carry;
+  logic                   s20_margin_low_carry;
 
   iou_booth_tree #(
     .PRODUCTS (1),
     .A_WIDTH  (30),
     .B_WIDTH  (9),
     .ADDENDS  (2),
-    .WIDTH    (AREA_TREE)
+    .WIDTH    (AREA_TREE),
+    .RESOLVE  (MARGIN_RESOLVE)
   ) u_margin (
     .multiplicand (s19_union),
     .multiplier   ({1'b0, s18_threshold}),
@@ -924,24 +943,25 @@ module iou_unit (
     .addend       ({AREA_TREE'({s18_intersection, 8'h00}), {AREA_TREE{1'b1}}}),
     .sum          (margin_sum),
     .carry        (margin_carry),
-    .third        ()
+    .third        (margin_low_carry)
   );
 
   always_ff @(posedge stage_clk[20]) begin
-    s20_margin_sum <= margin_sum;
-    s20_margin_carry <= margin_carry;
+    s20_margin_sum <= margin_sum[AREA_TREE-1:MARGIN_RESOLVE];
+    s20_margin_carry <= margin_carry[AREA_TREE-1:MARGIN_RESOLVE];
+    s20_margin_low_carry <= margin_low_carry[MARGIN_RESOLVE];
   end
 
   // STAGE 21: DECISION
-  logic [AREA_TREE-1:0] margin;
-  logic                 s21_keep;
+  logic [MARGIN_HIGH-1:0] margin;
+  logic                   s21_keep;
 
-  assign margin = s20_margin_sum + s20_margin_carry;
+  assign margin = s20_margin_sum + s20_margin_carry + MARGIN_HIGH'(s20_margin_low_carry);
 
   // The register holds the inverse so that it keeps its own name in
   // synthesis instead of taking the output port's.
   always_ff @(posedge stage_clk[21]) begin
-    s21_keep <= margin[AREA_TREE-1];
+    s21_keep <= margin[MARGIN_HIGH-1];
   end
 
   assign decision_suppress = !s21_keep;
