@@ -1,0 +1,5 @@
+# cells 13132.8 um2, macros 6340.2 um2, core 36119.5 um2 (53.91%), die ratio 1.5002
+export SYNTH_CELL_AREA = 13132.775
+export SYNTH_MACRO_AREA = 6340.224
+export DIE_AREA = 0 0 237.926 158.600
+export CORE_AREA = 2.052 2.160 235.926 156.600
