@@ -4,7 +4,7 @@ NAME := shad_rroi
 CONFIG := signoff/$(NAME).toml
 JOBS ?= 8
 
-.PHONY: all cases unit bench function ci ci-function ci-flow signoff clean
+.PHONY: all cases unit bench function ci ci-function ci-flow signoff own-checks selftest clean
 
 all: ci
 
@@ -37,8 +37,28 @@ ci-flow: flow-ci
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow JOBS=6 NUM_CORES=8
 
-signoff:
-	signoff run $(CONFIG) -j 15
+# FULL SIGN-OFF
+# Rebuilds the layout from the committed sources, then runs the command and the project's own checks.
+FINAL = $(FLOW_RESULTS)/6_final
+FINAL_SPEF = build/signoff/shad_rroi/parasitics/slow.spef
+
+signoff: final
+	signoff run $(CONFIG) -j 15 ; status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+own-checks:
+	status=0; \
+	bash scripts/scan_shift_check.sh $(FINAL).v || status=1; \
+	bash scripts/reset_x_check.sh $(FINAL).v || status=1; \
+	bash scripts/decision_latency.sh $(FINAL).v || status=1; \
+	python3 scripts/vt_share.py $(FINAL).v || status=1; \
+	$(MAKE) --no-print-directory flow-fanout FLOW_PLACED=$(FLOW_RESULTS)/3_place.odb || status=1; \
+	$(MAKE) --no-print-directory flow-spread FLOW_SPREAD_ODB=$(FINAL).odb SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) --no-print-directory flow-final-checks || status=1; \
+	exit $$status
+
+# OWN CHECKS ON BAD INPUTS
+selftest:
+	bash scripts/check_selftest.sh
 
 clean:
 	rm -rf build/*

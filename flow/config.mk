@@ -65,6 +65,20 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(SHAD_RROI_SCRIPTS)/supply_connect.tcl
 export POST_RESIZE_TCL = $(SHAD_RROI_SCRIPTS)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(SHAD_RROI_SCRIPTS)/supply_connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(SHAD_RROI_SCRIPTS)/supply_connect.tcl
+
+# PARASITICS
+# The platform's estimates, with clock wires as M5 and resistance on the M8 and M9 straps.
+export LAYER_PARASITICS_FILE = $(SHAD_RROI_SCRIPTS)/parasitics.tcl
+
+# CLOCK TREE
+# cts_pre.tcl stitches the scan chains, puts clock gates beside their registers and takes the SRAM
+# clock pins off the tree; cts_post.tcl hangs the SRAMs on the register tree, reads the SDC again on the
+# built tree and repairs. The stock repair after the tree would time the port budgets on ideal clocks.
+export PRE_CTS_TCL = $(SHAD_RROI_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(SHAD_RROI_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -21,7 +21,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD_RUN = FLOW_VARIANT=$(FLOW_VARIANT) PLACE_SITE=asap7sc7p5t SHAD_RROI_SDC_DIR=$(CURDIR)/flow/constraints \
   RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: scan-stitch synth outline outline-freeze floorplan place-global place flow-ci flow-checks flow-early flow-timing flow-targets flow-ir flow-clean
+.PHONY: scan-stitch synth outline outline-freeze floorplan place-global place cts route final flow-step flow-defs flow-ci flow-checks flow-early flow-timing flow-final-checks flow-targets flow-spread flow-fanout flow-ir flow-clean
 
 # SYNTHESIS
 synth:
@@ -57,9 +57,34 @@ floorplan: synth outline
 place-global: floorplan
 	$(ORFS) 3_3_place_gp
 
+# The stock tree stage reads 3_place.odb, a copy of detailed placement, so the repaired placement takes its place.
 place: floorplan
 	$(ORFS) place
 	$(ORFS) place_repair_timing
+	@if [ $(FLOW_RESULTS)/3_6_place_repair_timing.odb -nt $(FLOW_RESULTS)/3_place.odb ]; then \
+	  cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb; fi
+
+# CLOCK TREE, ROUTING AND GDS
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-defs
+
+# One stage alone, on the saved database of the stage before, whatever make thinks of its age (FLOW_STEP=4_1_cts and so on).
+flow-step:
+	$(ORFS) do-$(FLOW_STEP)
+
+# A DEF of each stage's database, beside it.
+flow-defs:
+	for stage in 2_floorplan 3_place 4_cts 5_route 6_final; do \
+	  [ -f $(FLOW_RESULTS)/$$stage.def ] && [ $(FLOW_RESULTS)/$$stage.def -nt $(FLOW_RESULTS)/$$stage.odb ] && continue; \
+	  STAGE=$$stage $(OPENROAD_RUN) flow/scripts/write_def.tcl > $(FLOW_LOGS)/write_def_$$stage.log 2>&1 || \
+	  { tail -5 $(FLOW_LOGS)/write_def_$$stage.log; exit 1; }; done
 
 # CHECKS
 flow-checks:
@@ -69,6 +94,11 @@ flow-checks:
 	$(OPENROAD_RUN) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1 || \
 	  { cat $(FLOW_LOGS)/check_floorplan.log; exit 1; }
 	cat $(FLOW_LOGS)/check_floorplan.log
+
+# The floorplan, scan and routing-layer targets held on the final layout, chains included.
+flow-final-checks:
+	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_CHAINS=1 $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_final.log 2>&1; \
+	  status=$$?; cat $(FLOW_LOGS)/check_final.log; exit $$status
 
 flow-early:
 	signoff run signoff/shad_rroi.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -90,14 +120,24 @@ FLOW_SS_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_LIB_DIR)/asap7sc7p5t_
 FLOW_PLACED = $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 
 flow-targets:
-	ODB=$(FLOW_PLACED) SDC=flow/constraints/shad_rroi_func.sdc LIBS="$(FLOW_SS_LIBS)" \
-	  RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl REPORT=$(FLOW_REPORTS)/stage_spread.txt \
+	status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-spread || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-fanout || status=1; \
+	python3 scripts/vt_share.py $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
+	exit $$status
+
+# IoU stage spread, on the placed database with wire estimates or, with FLOW_SPREAD_ODB and SPEF, after routing.
+FLOW_SPREAD_ODB ?= $(FLOW_PLACED)
+flow-spread:
+	ODB=$(FLOW_SPREAD_ODB) SDC=flow/constraints/shad_rroi_func.sdc LIBS="$(FLOW_SS_LIBS)" SPEF=$(SPEF) CLOCK_TREE_BUILT=$(if $(SPEF),1,0) \
+	  RC_TCL=flow/scripts/parasitics.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORT=$(FLOW_REPORTS)/stage_spread.txt \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/stage_spread.tcl > $(FLOW_LOGS)/stage_spread.log 2>&1; \
-	  cat $(FLOW_REPORTS)/stage_spread.txt; tail -2 $(FLOW_LOGS)/stage_spread.log
+	  status=$$?; cat $(FLOW_REPORTS)/stage_spread.txt; tail -2 $(FLOW_LOGS)/stage_spread.log; exit $$status
+
+flow-fanout:
 	ODB=$(FLOW_PLACED) LIBS="$(FLOW_SS_LIBS)" REPORT=$(FLOW_REPORTS)/register_fanout.txt \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/register_fanout.tcl > $(FLOW_LOGS)/register_fanout.log 2>&1; \
-	  head -20 $(FLOW_REPORTS)/register_fanout.txt; tail -2 $(FLOW_LOGS)/register_fanout.log
-	python3 scripts/vt_share.py $(FLOW_RESULTS)/1_2_yosys.v
+	  status=$$?; head -20 $(FLOW_REPORTS)/register_fanout.txt; tail -2 $(FLOW_LOGS)/register_fanout.log; exit $$status
 
 # Scan chains stitched by placement on the repaired placement (not yet part of the placement target).
 scan-stitch: $(FLOW_PLACED)

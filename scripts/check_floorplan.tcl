@@ -249,6 +249,33 @@ foreach inst [$block getInsts] {
 check [expr {$plain == 0 && $scan > 0}] "scan flops: $scan SDFH, $plain plain flops left"
 check [expr {$loose == 0}] "SE of every scan flop reaches scan_en ($loose do not)"
 
+# CHAINS
+# From the clock tree stage on, no scan flop may still take SI from its own QN or from scan_en, and every
+# scan_out port must be driven. The shift simulation traces the chains themselves.
+if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)} {
+  set unstitched 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net eq "NULL" || $net eq $scan_enable || $net eq [[$inst findITerm QN] getNet]} { incr unstitched }
+  }
+  set undriven 0
+  set outputs 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_out*} [$bterm getName]]} continue
+    incr outputs
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { incr undriven }
+  }
+  check [expr {$unstitched == 0}] "scan chains stitched ($unstitched flops take SI from their own QN, scan_en or nothing)"
+  check [expr {$outputs == 16 && $undriven == 0}] "scan_out ports driven ($outputs ports, $undriven undriven)"
+}
+
 if {$failures} {
   puts "check_floorplan: $failures failures"
   exit 1

@@ -1,10 +1,17 @@
 # Worst setup slack of each IoU pipeline stage and the spread across stages.
-# Inputs (environment): ODB, SDC, LIBS (Liberty files), RC_TCL, SPEF (optional),
+# Inputs (environment): ODB, SDC, LIBS (Liberty files), RC_TCL, SPEF and CLOCK_TREE_BUILT (optional),
 # STAGE_LIMIT_PS (150), REPORT (output file). Exits 1 on a miss or on anything it cannot read.
 
 foreach name {ODB SDC LIBS RC_TCL REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "stage_spread: FAIL missing $name"
+    exit 1
+  }
+}
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+foreach file [concat $::env(ODB) $::env(SDC) $::env(RC_TCL) $::env(LIBS) $spef] {
+  if {![file readable $file]} {
+    puts "stage_spread: FAIL cannot read $file"
     exit 1
   }
 }
@@ -14,10 +21,13 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(ODB)
+
+# On a database with its clock tree, the port budgets count from the tree's mean arrival.
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} { set ::clock_tree_built 1 }
 read_sdc $::env(SDC)
 source $::env(RC_TCL)
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
+if {$spef ne ""} {
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

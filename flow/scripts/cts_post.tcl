@@ -1,0 +1,133 @@
+# POST_CTS_TCL: after the tree (the flow runs with SKIP_CTS_REPAIR_TIMING = 1).
+#   1. Each SRAM clock pin is hung on the leaf net of the register tree whose driver is nearest to
+#      it, below the net that it was on before the tree (cts_pre.tcl).
+#   2. Early groups of registers are delayed to the latest group's arrival (clock_balance.tcl).
+#   3. The SDC is sourced again with ::clock_tree_built set, so that the port budgets count from the
+#      built tree's mean arrival, and timing is repaired on it, setup and hold at both corners.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCKS ON THE REGISTER TREE
+# Leaf nets below a net: follow buffer and inverter outputs down the tree; a net that drives flops is
+# a leaf (a net that drives only clock gates is not).
+proc shad_rroi_leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+        }
+      } elseif {[regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+        set other 1
+      }
+    }
+    if {$other} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+proc shad_rroi_driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return {}
+}
+
+if {![info exists ::shad_rroi_sram_clocks] || [llength $::shad_rroi_sram_clocks] != 10} {
+  utl::error FLW 960 "The SRAM clock pins that cts_pre.tcl took off are not known."
+}
+set index 0
+foreach entry $::shad_rroi_sram_clocks {
+  lassign $entry inst_name net_name
+  set suffix $index
+  incr index
+  set inst [$block findInst $inst_name]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { utl::error FLW 961 "Clock net $net_name of $inst_name is gone after the tree." }
+  set pin_box [[$inst findITerm clk] getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best NULL
+  set best_distance 0
+  foreach leaf [shad_rroi_leaf_nets $net] {
+    set xy [shad_rroi_driver_xy $leaf]
+    if {$xy eq {}} continue
+    set distance [expr {abs([lindex $xy 0] - $px) + abs([lindex $xy 1] - $py)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} { utl::error FLW 962 "No leaf net of the tree below $net_name for $inst_name." }
+  # A buffer of the leaf driver's own master, fed from the leaf driver's input, drives the SRAM alone,
+  # so that the macro sits at the depth of the registers without loading their leaf net.
+  set driver NULL
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL"} {
+    [$inst findITerm clk] connect $best
+    utl::info FLW 963 [format "%s/clk on net %s, driven from the port." $inst_name [$best getName]]
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$driver getMaster] "sram_clkbuf_$suffix"]
+  set sram_net [odb::dbNet_create $block "sram_clk_$suffix"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $sram_net
+  [$inst findITerm clk] connect $sram_net
+  set box [$driver getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 963 [format "%s/clk on %s beside %s (leaf net %s, %.1f um from the pin), fed from %s." \
+    $inst_name [$buffer getName] [$driver getName] [$best getName] [expr {$best_distance / double($dbu)}] [$parent getName]]
+}
+detailed_placement
+
+# LATENCY BALANCING
+# SDC_FILE is unset in this stage, so the path comes from the project's own variable.
+set ::clock_tree_built 1
+source [file join $::env(SHAD_RROI_SDC_DIR) shad_rroi_flow.sdc]
+set_propagated_clock [all_clocks]
+source [file join $::env(SHAD_RROI_SCRIPTS) clock_balance.tcl]
+
+# CONSTRAINTS ON THE BALANCED TREE
+# Read again, because the port budgets count from the mean arrival, which the balancing moved.
+source [file join $::env(SHAD_RROI_SDC_DIR) shad_rroi_flow.sdc]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc
+if {[info exists ::env(SHAD_RROI_TREE_ONLY)] && $::env(SHAD_RROI_TREE_ONLY)} { return }
+
+# REPAIR
+repair_timing_helper
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
