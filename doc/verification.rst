@@ -44,3 +44,117 @@ Cases
   boxes partly or wholly outside the tile, and short lists with back-to-back
   kept candidates.
 - ``small``: two or three short frames, for the reset and back-pressure runs.
+
+Own checks
+----------
+
+``make selftest`` runs ``scripts/check_selftest.sh``, which feeds each of the
+project's own checks an input that we know to be wrong. A case counts only when
+the check exits non-zero and prints its FAIL line. Most cases also name a second
+line that must appear, so that a check failing for some other reason is not taken
+for a catch. A missing input fails the selftest. The target is not part of
+``make ci``.
+
+The bad inputs are built in ``build/selftest/inputs`` from ``1_2_yosys.v``,
+``1_synth.odb`` and ``3_6_place_repair_timing.odb`` of the ``base`` variant, and
+the flow results are only read. ``SELFTEST_NETLIST``, ``SELFTEST_SYNTH_ODB`` and
+``SELFTEST_PLACED_ODB`` point it at other files. The simulation checks take their
+work folder from ``RESET_X_WORK``, ``LATENCY_WORK`` and ``SCAN_WORK``, so the
+selftest stays out of ``build/reset_x``, ``build/latency`` and ``build/scan``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 30 36
+
+   * - Check
+     - Limit
+     - Bad input
+     - Lines observed
+   * - ``vt_share.py``
+     - SLVT share <= 32%
+     - Synthetic netlist with one SLVT cell among three kit cells, plus a tap
+       and a filler that must not count
+     - ``vt_share: cells 3 SLVT 1 LVT 1 RVT 1 SLVT share 33.3% (limit 32%)``,
+       ``vt_share: FAIL``
+   * - ``vt_share.py``
+     - SLVT share <= 32%
+     - Empty netlist
+     - ``vt_share: FAIL no kit cells found in build/selftest/inputs/empty.v``
+   * - ``register_fanout.tcl``
+     - 24 loads
+     - Placed database with ``FANOUT_LIMIT=4``
+     - ``register_fanout: 9776 registers, max loads 19, 1745 datapath registers
+       over 4``, ``register_fanout: FAIL``
+   * - ``stage_spread.tcl``
+     - 150 ps
+     - Placed database with ``STAGE_LIMIT_PS=5``
+     - ``stage_spread: stages 21 spread 209.7 ps (limit 5 ps)``,
+       ``stage_spread: FAIL``
+   * - ``stage_spread.tcl``
+     - 150 ps
+     - SDC that does not exist
+     - ``stage_spread: FAIL cannot read build/selftest/inputs/absent.sdc``
+   * - ``reset_x_check.sh``
+     - No control output unknown after reset
+     - Netlist copy in which the gate that holds ``crop_tlast`` (``_2557_``,
+       AOI211 in ``crop_output``) has its reset input tied to 0
+     - ``FAIL crop_tlast unknown in 81 of 81 samples, first at 4.0 ns``,
+       ``FAIL reset_x: control outputs unknown after reset``
+   * - ``decision_latency.sh``
+     - 24 cycles, equal in RTL and netlist
+     - Netlist copy in which the output inverter of ``decision_valid`` in
+       ``iou_unit`` is replaced by a flop of the same polarity
+     - ``decision_latency rtl 21 netlist 22 limit 24``,
+       ``FAIL decision_latency: RTL and netlist latencies differ``
+   * - ``decision_latency.sh``
+     - 24 cycles, equal in RTL and netlist
+     - Netlist that does not exist
+     - ``FAIL decision_latency: netlist build/selftest/inputs/absent.v not found``
+   * - ``scan_shift_check.sh``
+     - Every chain shifts
+     - Synthesized netlist, whose chains are not stitched
+     - ``FAIL chains: chain 0 is tied by _01_ (TIELOx1_ASAP7_75t_L) after 0
+       flops``, ``FAIL scan_shift: chains could not be traced``
+   * - ``check_floorplan.tcl``
+     - Bank pin edges face a partner across 10 to 20 um
+     - Placed database with bank 1 mirrored from R0 to MY in place
+     - ``FAIL: u_sampler/u_tile/bank\[0\].u_sram/u_macro (MY) faces a partner
+       bank across a pin channel`` (bank 1 likewise), ``check_floorplan: 2
+       failures``
+   * - ``check_floorplan.tcl`` with ``CHECK_CHAINS=1``
+     - Every scan flop stitched
+     - Placed database, before the scan stitch
+     - ``FAIL: scan chains stitched (9776 flops take SI from their own QN,
+       scan_en or nothing)``, ``check_floorplan: 1 failures``
+   * - ``ci_checks.tcl``, mode ``flow``
+     - No macro overlap
+     - Placed database with bank 1 moved east by one site (54 nm) across its
+       20 nm gap to bank 4
+     - ``FAIL: u_sampler/u_tile/bank\[1\].u_sram/u_macro overlaps
+       u_sampler/u_tile/bank\[4\].u_sram/u_macro``, ``ci_checks (flow): 2
+       failures``
+
+On the unedited inputs ``reset_x_check.sh`` passes, ``decision_latency.sh``
+passes with 21 and 21 cycles, ``register_fanout.tcl`` passes with 19 loads and
+``check_floorplan.tcl`` is clean, so each of those failures comes from the edit.
+
+What the selftest does not show:
+
+- The unedited placed database already fails ``ci_checks.tcl`` with ``FAIL: 464
+  supply pins are unconnected or on the wrong net``, the second of the two
+  failures above. CI checks ``3_3_place_gp.odb``, where the same edit gives the
+  overlap alone.
+- The IoU stage spread of the placed database is 209.7 ps, over the 150 ps
+  limit, so the default limit fails as well. The 5 ps case shows only that the
+  comparison works.
+- Each floorplan check catches only its own fault. ``check_floorplan.tcl`` is
+  clean on the overlapping copy, and ``ci_checks.tcl`` reports nothing about the
+  mirrored bank.
+- ``make flow-targets`` runs ``vt_share.py`` on ``1_2_yosys.v``. With
+  ``SYNTH_SLVT = 0`` that netlist has no SLVT cells (0.0% of 99,264), so that run
+  cannot fail. ``own-checks`` runs it on ``6_final.v``.
+- On ``1_synth.odb``, which has no rows, ``check_floorplan.tcl`` and
+  ``ci_checks.tcl`` stop on a Tcl error (``domain error`` and ``Empty command
+  name``) rather than on their FAIL line. Both exit 1.
+- The scan shift check has been seen failing only on a netlist without chains. A
+  single broken link in a stitched netlist has not been tried.

@@ -3,7 +3,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 netlist=${1:-build/flow/results/asap7/shad_rroi/${FLOW_VARIANT:-base}/1_2_yosys.v}
-work=build/latency
+work=${LATENCY_WORK:-build/latency}
 limit=${LATENCY_TIMEOUT:-600}
 max_latency=24
 

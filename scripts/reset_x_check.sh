@@ -3,7 +3,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 netlist=${1:-build/flow/results/asap7/shad_rroi/${FLOW_VARIANT:-base}/1_2_yosys.v}
-work=build/reset_x
+work=${RESET_X_WORK:-build/reset_x}
 limit=${RESET_X_TIMEOUT:-300}
 
 fail() {

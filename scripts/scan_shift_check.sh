@@ -3,7 +3,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 netlist=${1:-}
-work=build/scan
+work=${SCAN_WORK:-build/scan}
 chains=16
 limit=${SCAN_TIMEOUT:-600}
 
