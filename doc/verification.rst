@@ -150,9 +150,9 @@ What the selftest does not show:
 - Each floorplan check catches only its own fault. ``check_floorplan.tcl`` is
   clean on the overlapping copy, and ``ci_checks.tcl`` reports nothing about the
   mirrored bank.
-- ``make flow-targets`` runs ``vt_share.py`` on ``1_2_yosys.v``. With
-  ``SYNTH_SLVT = 0`` that netlist has no SLVT cells (0.0% of 99,264), so that run
-  cannot fail. ``own-checks`` runs it on ``6_final.v``.
+- With ``SYNTH_SLVT = 0`` the synthesized netlist has no SLVT cells (0.0% of
+  99,264), so a share read there could never fail. The share is read from
+  ``6_final.v`` by ``make own-checks``.
 - On ``1_synth.odb``, which has no rows, ``check_floorplan.tcl`` and
   ``ci_checks.tcl`` stop on a Tcl error (``domain error`` and ``Empty command
   name``) rather than on their FAIL line. Both exit 1.

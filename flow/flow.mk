@@ -113,7 +113,8 @@ flow-timing:
 	$(OPENROAD_RUN) flow/scripts/timing_report.tcl > $(FLOW_REPORTS)/timing_summary.txt 2>&1
 	grep -v 'STA-1212' $(FLOW_REPORTS)/timing_summary.txt
 
-# Project targets on the placed database: IoU stage spread, register fanout and SLVT share.
+# Project targets on the placed database: IoU stage spread and register fanout. The SLVT share is read
+# from the final netlist (make own-checks), since synthesis maps no SLVT and repair adds it.
 FLOW_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLOW_SS_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
   $(FLOW_LIB_DIR)/fakeram_256x64.lib $(FLOW_LIB_DIR)/fakeram7_128x64.lib
@@ -123,7 +124,6 @@ flow-targets:
 	status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-spread || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-fanout || status=1; \
-	python3 scripts/vt_share.py $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
 	exit $$status
 
 # IoU stage spread, on the placed database with wire estimates or, with FLOW_SPREAD_ODB and SPEF, after routing.

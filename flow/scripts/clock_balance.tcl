@@ -16,9 +16,12 @@ proc shad_rroi_driver {net} {
 }
 
 # GROUPS
-# A sink belongs to the nearest clock gate above it, or else to the buffer that drives it.
+# A sink belongs to the nearest clock gate above it, or else to the buffer that drives it. Every buffer
+# and gate further up the sink's path is recorded as an ancestor: a chain there would move other groups
+# as well, so such a root is never chained and the groups below it are balanced on their own.
 proc shad_rroi_groups {} {
   set groups {}
+  set ::shad_rroi_ancestors {}
   foreach pin [sta::all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL"} continue
@@ -26,19 +29,33 @@ proc shad_rroi_groups {} {
     if {$net eq "NULL"} continue
     set leaf [shad_rroi_driver $net]
     if {$leaf eq "NULL"} continue
-    set root NULL
+    set path {}
     set driver $leaf
     while {$driver ne "NULL"} {
       set master [[$driver getMaster] getName]
-      if {[string match ICG* $master]} { set root [$driver findITerm CLK]; break }
-      if {![string match BUF* $master]} break
-      set net [[$driver findITerm A] getNet]
+      if {[string match ICG* $master]} {
+        lappend path [$driver findITerm CLK]
+      } elseif {[string match BUF* $master]} {
+        lappend path [$driver findITerm A]
+      } else {
+        break
+      }
+      set net [[lindex $path end] getNet]
       if {$net eq "NULL"} break
       set driver [shad_rroi_driver $net]
+    }
+    set root NULL
+    foreach step $path {
+      if {[string match ICG* [[[$step getInst] getMaster] getName]]} { set root $step; break }
     }
     if {$root eq "NULL"} {
       if {![string match BUF* [[$leaf getMaster] getName]]} continue
       set root [$leaf findITerm A]
+    }
+    set above 0
+    foreach step $path {
+      if {$above} { dict set ::shad_rroi_ancestors [[$step getInst] getName] 1 }
+      if {$step eq $root} { set above 1 }
     }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
@@ -49,14 +66,8 @@ proc shad_rroi_groups {} {
   return $groups
 }
 
-# Free-tree leaves that also feed clock gates are left alone, so a gated group moves only by its own chain.
-proc shad_rroi_gated_leaf {root} {
-  set inst [$root getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} { return 0 }
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { return 1 }
-  }
-  return 0
+proc shad_rroi_nested {root} {
+  return [dict exists $::shad_rroi_ancestors [[$root getInst] getName]]
 }
 
 # CHAINS
@@ -64,7 +75,8 @@ set added 0
 set step_ps 0
 set chained {}
 set previous {}
-for {set pass 1} {$pass <= 6} {incr pass} {
+set group_step {}
+for {set pass 1} {$pass <= 8} {incr pass} {
   estimate_parasitics -placement
   set groups [shad_rroi_groups]
   set latest {}
@@ -75,17 +87,21 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     dict set means $key $mean
     if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} { dict set latest $clock $mean }
   }
-  # One buffer's delay, measured on the groups that got a single buffer in the first pass.
-  if {$step_ps == 0 && [dict size $chained]} {
+  # A buffer's delay, measured on each group that got buffers in the pass before; the first pass puts one
+  # buffer in front of every early group and gives the mean for groups not yet measured.
+  if {[dict size $chained]} {
     set shifts {}
     dict for {key count} $chained {
-      if {[dict exists $means $key]} {
-        lappend shifts [expr {([dict get $means $key] - [dict get $previous $key]) / $count}]
-      }
+      if {![dict exists $means $key]} continue
+      set shift [expr {([dict get $means $key] - [dict get $previous $key]) / $count}]
+      if {$shift > 2.0} { dict set group_step $key $shift }
+      lappend shifts $shift
     }
     if {[llength $shifts] == 0} { utl::error FLW 984 "No balanced group could be measured." }
-    set step_ps [expr {max(5.0, [tcl::mathop::+ {*}$shifts] / double([llength $shifts]))}]
-    utl::info FLW 985 [format "A balancing buffer adds %.1f ps (mean of %d groups)." $step_ps [llength $shifts]]
+    if {$step_ps == 0} {
+      set step_ps [expr {max(5.0, [tcl::mathop::+ {*}$shifts] / double([llength $shifts]))}]
+      utl::info FLW 985 [format "A balancing buffer adds %.1f ps (mean of %d groups)." $step_ps [llength $shifts]]
+    }
   }
   set previous $means
   set chained {}
@@ -102,17 +118,21 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     utl::info FLW 981 [format "Pass %d: clock %s group means span %.1f ps, %.1f to %.1f ps; target %.1f ps." \
       $pass $clock [expr {$late - [dict get $earliest $clock]}] [dict get $earliest $clock] $late [dict get $target $clock]]
   }
-  if {$pass == 6} break
+  if {$pass == 8} break
 
   # The first pass puts one buffer in front of each early group, which measures a buffer's delay; later
   # passes add what is still missing.
   set inserted 0
   dict for {key mean} $means {
     lassign $key clock root
-    if {[shad_rroi_gated_leaf $root]} continue
+    if {[shad_rroi_nested $root]} continue
     set early [expr {[dict get $target $clock] - $mean}]
     if {$early <= $tolerance} continue
-    set count [expr {$step_ps > 0 ? int(round($early / $step_ps)) : 1}]
+    # Chains only grow, so a group ends within half a buffer of the target. The first buffer goes only to
+    # groups that are early by more than a buffer's delay.
+    set step [expr {[dict exists $group_step $key] ? [dict get $group_step $key] : $step_ps}]
+    if {$step == 0 && $early < 25} continue
+    set count [expr {$step > 0 ? int(round($early / $step)) : 1}]
     if {$count < 1} continue
     set inst [$root getInst]
     dict set chained $key $count

@@ -3,7 +3,9 @@
 #      it, below the net that it was on before the tree (cts_pre.tcl).
 #   2. Early groups of registers are delayed to the latest group's arrival (clock_balance.tcl).
 #   3. The SDC is sourced again with ::clock_tree_built set, so that the port budgets count from the
-#      built tree's mean arrival, and timing is repaired on it, setup and hold at both corners.
+#      built tree's mean arrival.
+#   4. Scan data pins short of hold get buffers in front of SI (scan_hold.tcl), then timing is repaired,
+#      setup and hold at both corners.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -120,6 +122,7 @@ orfs_write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc
 if {[info exists ::env(SHAD_RROI_TREE_ONLY)] && $::env(SHAD_RROI_TREE_ONLY)} { return }
 
 # REPAIR
+source [file join $::env(SHAD_RROI_SCRIPTS) scan_hold.tcl]
 repair_timing_helper
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
