@@ -157,4 +157,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   detailed_placement
 }
 global_connect
+
+# The supply connections invalidate the wire estimates, which timing repair would then refuse.
+estimate_parasitics -placement
 utl::info FLW 983 "Latency balancing added $added buffers."

@@ -44,4 +44,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   detailed_placement
 }
 global_connect
+
+# The supply connections invalidate the wire estimates, which timing repair would then refuse.
+estimate_parasitics -placement
 utl::info FLW 992 "Scan hold buffers added: $added."
