@@ -40,7 +40,7 @@ ci:
 # FULL SIGN-OFF
 # Rebuilds the layout from the committed sources, then runs the command and the project's own checks.
 FINAL = $(FLOW_RESULTS)/6_final
-FINAL_SPEF = build/signoff/shad_rroi/parasitics/slow.spef
+FINAL_SPEF = build/signoff/shad_rroi/parasitics/SS.spef
 
 signoff: final
 	signoff run $(CONFIG) -j 15 ; status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status

@@ -21,7 +21,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD_RUN = FLOW_VARIANT=$(FLOW_VARIANT) PLACE_SITE=asap7sc7p5t SHAD_RROI_SDC_DIR=$(CURDIR)/flow/constraints \
   RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: scan-stitch synth outline outline-freeze floorplan place-global place cts route final flow-step flow-defs flow-ci flow-checks flow-early flow-timing flow-final-checks flow-targets flow-spread flow-fanout flow-ir flow-clean
+.PHONY: scan-stitch synth outline outline-freeze floorplan place-global place cts route final flow-step flow-defs flow-ci flow-checks flow-early flow-timing flow-final-checks flow-targets flow-spread flow-fanout flow-ir flow-picture flow-clean
 
 # SYNTHESIS
 synth:
@@ -149,6 +149,12 @@ scan-stitch: $(FLOW_PLACED)
 flow-ir:
 	$(OPENROAD_RUN) flow/scripts/ir_estimate.tcl > $(FLOW_REPORTS)/ir_estimate.txt 2>&1
 	grep -E 'PSM-|Total|Worstcase|Average' $(FLOW_REPORTS)/ir_estimate.txt
+
+# The committed layout picture: instance boxes of the final database, one colour a unit.
+flow-picture:
+	ODB=$(FLOW_RESULTS)/6_final.odb BOXES=$(FLOW_REPORTS)/final_boxes.txt \
+	  openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > $(FLOW_LOGS)/layout_boxes.log 2>&1
+	python3 scripts/layout_picture.py $(FLOW_REPORTS)/final_boxes.txt runs/layout.png
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/asap7/shad_rroi/$(FLOW_VARIANT) $(FLOW_LOGS) $(FLOW_REPORTS) \

@@ -76,3 +76,48 @@ area without the macros.
      - not read
      - not read
      - ``cts_first.rst``
+   * - ``base``
+     - commit "IoU: offsets saturated after the stage-1 register", balancing without the nesting rule
+     - clock tree and repair, stopped
+     - -1.2
+     - -2.4
+     - -52.1
+     - not routed
+     - not routed
+     - not read
+     - not read
+     - ``clock_stage.rst``
+   * - ``base``
+     - same, project clock stage (balancing with nesting rule, scan hold)
+     - clock tree and repair
+     - -0.16
+     - -0.30
+     - 19.1
+     - not routed
+     - not routed
+     - not read
+     - 20,825 (at placement)
+     - ``clock_stage.rst``
+   * - ``base``
+     - same
+     - global route and repair
+     - 0.013
+     - 0.0
+     - 20.0
+     - 0 (global route), M2 44.4%
+     - not routed
+     - 124,669
+     - not read
+     - ``clock_stage.rst``
+
+   * - ``base``
+     - same
+     - detailed route, GDS, full sign-off (extracted, SS)
+     - -102 (one scan port path; +9.9 for clk paths)
+     - not read
+     - 6.7
+     - 0
+     - 1 marker
+     - 125,700
+     - 22,369
+     - ``first_pass.rst``

@@ -197,8 +197,10 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [odb::dbWire_getShapes $wire] {
-    if {[[$shape getTechLayer] getName] in {M8 M9}} { incr high_signal; break }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {[[$decoder getLayer] getName] in {M8 M9}} { incr high_signal; break }
   }
 }
 check [expr {$high_signal == 0}] "no signal pin or wire on M8 or M9 ($high_signal found)"

@@ -33,6 +33,19 @@ def find(children, top, wanted):
     return None
 
 
+def top_net(path, top, name):
+    declaration = re.compile(r"^\s*wire\s+(\[[^]]*\]\s*)?" + re.escape(name) + r"\s*;")
+    inside = False
+    with open(path) as netlist:
+        for line in netlist:
+            match = MODULE.match(line)
+            if match:
+                inside = match.group(1) == top
+            elif inside and declaration.match(line):
+                return True
+    return False
+
+
 def verilog_path(names):
     # An escaped identifier ends at white space, so each one is followed by a blank.
     return "dut." + ".".join(name + " " if name.startswith("\\") else name for name in names)
@@ -44,16 +57,21 @@ def main():
     if top not in children:
         sys.exit(f"no module {top} in {netlist}")
     iou = find(children, top, re.compile(r"^iou_unit\b"))
-    if iou is None:
-        sys.exit(f"no iou_unit instance below {top}")
+    if iou is not None:
+        decision = f"{verilog_path(iou)}.decision_valid"
+    elif top_net(netlist, top, "decision_valid"):
+        # A flat netlist has no iou_unit; the top's own decision_valid net joins the unit to the scheduler.
+        decision = "dut.decision_valid"
+    else:
+        sys.exit(f"no iou_unit instance and no decision_valid net in {top}")
     macro = find(children, top, re.compile(r"^fakeram7_128x64$"))
     if macro is None:
         sys.exit(f"no fakeram7_128x64 instance below {top}")
     with open(output, "w") as defines:
-        defines.write(f"`define DECISION_VALID {verilog_path(iou)}.decision_valid\n")
+        defines.write(f"`define DECISION_VALID {decision}\n")
         defines.write(f"`define KEPT_ENABLE {verilog_path(macro)}.ce_in\n")
         defines.write(f"`define KEPT_WRITE {verilog_path(macro)}.we_in\n")
-    print(f"probes: iou_unit {'.'.join(iou)}, kept list {'.'.join(macro)}")
+    print(f"probes: decision {decision}, kept list {'.'.join(macro)}")
 
 
 if __name__ == "__main__":

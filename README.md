@@ -6,35 +6,43 @@ candidate whose rotated IoU with an already kept box exceeds a threshold, and
 crops every kept box out of an eight-channel INT8 feature tile into 7 x 7 bins of
 2 x 2 bilinear samples. It is one flat ASAP7 hard macro closed at 1.0 GHz at SS
 (0.63 V, 100 C) with ten SRAM macros. The design is **not signed off**: it has
-been carried through placement, and the open items are listed below and in
-`signoff/pending`.
+been carried to GDS and through a full sign-off run, which fails four checks
+(one scan port path, slew, clock pin slew and one routing marker). The open
+items are listed below and in `signoff/pending`.
 
-![Placement, one colour a unit: IoU red, lane blue, requantizer light blue, crop FIFO dark blue, scheduler and grid green, macros grey](runs/place.png)
+![Final layout, one colour a unit: IoU red, lane blue, requantizer light blue, crop FIFO dark blue, scheduler and grid green, macros grey](runs/layout.png)
 
 ## Targets and measured results
 
-Figures come from the commit "Flow through placement" (45472b0) and its
-parents. The flow has reached placement: routed and signed-off figures do not
-exist yet.
+Figures come from the full sign-off run on commit "Wire estimates read again
+after the supply connections of the clock scripts" (`runs/first_pass.rst`),
+extracted parasitics, 5% OCV.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV | WNS >= 0 | -2.8 ps, TNS -14.3 ps (placed, wire estimates) | `runs/placement.rst`, variant `cur` |
-| Hold at SS and FF | >= 0 | 15.8 ps at SS, ideal clocks; FF not run | same |
+| Setup at SS, 1.0 GHz | WNS >= 0 | -102 ps on one path (`scan_in[7]` into a `cfg_clk` flop); `clk` paths +9.9 ps | `signoff` slack |
+| Setup in shift mode, 100 MHz | WNS >= 0 | -3.60 ns on the same path | `signoff` slack |
+| Hold at SS, TT and FF | >= 0 | +6.7 ps worst | `signoff` slack |
+| Slew, capacitance, fanout | Liberty and SDC limits | 312 pins over the slew limit at SS | `signoff` electrical |
+| Clock pin slew at TT | <= 60 ps | 183.9 ps on 40 of 9,766 pins | `signoff` clocks |
+| Port registers to mean arrival | <= 30 ps | 20.4 ps | `signoff` clocks |
+| Routing | no marker | 1 M4 spacing marker | `signoff` routing |
+| Static IR drop | <= 3% a rail | 2.67% VDD, 1.98% VSS | `signoff` ir |
+| Power on the workload | recorded | 61.7 mW at TT | `signoff` power |
 | Crop rate | `crop_cycles` x lanes <= 256 | 197 x 1 = 197 | bench `test=workload` |
 | Frame rate with tile loads | recorded | 211 cycles a crop | bench `test=workload` |
-| Suppression decision | <= 24 cycles, equal in RTL and netlist | 21 and 21 (synthesized netlist) | `scripts/decision_latency.sh` |
-| SLVT share | <= 32% of cells | 0.2% (placed) | `scripts/vt_share.py` |
-| Register fanout after placement | <= 24 loads | 19 | `scripts/register_fanout.tcl` |
-| IoU stage slack spread | <= 150 ps after routing | 178 ps at placement | `scripts/stage_spread.tcl` |
-| Static IR drop | <= 3% a rail | not run | |
-| Starting utilization, outline | 54%, 3:2 | 53.9%, 237.9 x 158.6 um | `flow/scripts/outline.tcl` |
-| Port budgets, derates, exceptions | limits file | `signoff --early` passes | variant `cur` |
-| Control outputs after reset | never unknown | none unknown | `scripts/reset_x_check.sh` |
-| Bench | every run passes | 12 of 12 | `signoff --only bench` |
-| Coverage | 90% lines and branches | 95.5% lines, 91.6% branches | `signoff --only coverage` |
-| Mutants | 85% and 70% | 90% and 95% | `signoff --only mutants` |
-| Placed cells | about 50,000 planned | 105,070 | `runs/trial_synthesis.rst` |
+| Suppression decision | <= 24 cycles, equal in RTL and netlist | 21 and 21 (final netlist) | `scripts/decision_latency.sh` |
+| SLVT share | <= 32% of cells | 2.1% (final netlist) | `scripts/vt_share.py` |
+| Register fanout after placement | <= 24 loads | 18 | `scripts/register_fanout.tcl` |
+| IoU stage slack spread | <= 150 ps after routing | 130.2 ps | `scripts/stage_spread.tcl` |
+| Scan shift through every chain | all 16 chains | 16 chains, 9,765 flops | `scripts/scan_shift_check.sh` |
+| Control outputs after reset | never unknown | known; `scan_out` unknown | `scripts/reset_x_check.sh` |
+| Starting utilization, outline | 54%, 3:2 | 53.9%, 237.9 x 158.6 um | `scripts/check_floorplan.tcl` |
+| Equivalence, RTL match, gate-level bench, crossings, LVS, DRC | pass | pass | `signoff` |
+| Bench | every run passes | 12 of 12 | `signoff` bench |
+| Coverage | 90% lines and branches | 95.6% lines, 91.6% branches | `signoff` coverage |
+| Mutants | 85% and 70% | 86.7% (26 of 30), 100% (20 of 20) | `signoff` mutants |
+| Cells | limits file: 100,000 planned, 1.5 times at most | 91,488 synthesized (buffers and ties aside), 125,700 final | `signoff` size |
 
 ## Documents
 
@@ -65,21 +73,31 @@ targets), and `signoff run --early` on the placed database.
 
 Other targets: `make bench` (the top bench outside signoff), `make unit` (the
 IoU and sampler unit benches), `make cases` (regenerates tables, vectors and
-cases from the reference model in `model/`), `make place` (the flow through
-detailed placement) and `make signoff` (every check, outside CI).
+cases from the reference model in `model/`), `make place`, `make cts`,
+`make route` and `make final` (the flow to each stage, with a database and DEF
+per stage), `make signoff` (rebuilds to GDS, then every check of the command
+and the project's own checks), `make own-checks` (the own checks alone on the
+final layout) and `make selftest` (each own check on a bad input, which it
+must fail).
 
 ## Open
 
-- The project's clock stage, detailed routing, GDS and the full `signoff run`
-  have not been run, so nothing is signed off. A stock clock tree and global
-  route showed no routing overflow (M6 at 14%) but stalled in repair, because
-  the port budgets were not read again after the tree (`runs/cts_first.rst`).
-  Scan chains are stitched by a separate target (`make scan-stitch`,
-  `runs/scan_stitch.rst`) and are not yet part of the placement run. `signoff/pending` lists the project's
-  own checks that miss today.
-- The IoU stage spread is 178 ps at placement against 150 ps after routing.
-- The placed design has about twice the plan's 50,000 cells (one lane; the
-  plan's unit estimates were about half of what synthesis gives).
-- Three IoU mutants in the low bits of the carry-save and Booth trees and one
-  in the bin accumulator's slot clear survive; the mutant bars are met.
-- Hold at FF, IR drop and the scan shift simulation wait for the layout.
+- Four sign-off checks fail, each in `signoff/pending` with its figure: one
+  scan port path (chain 7 starts on a `cfg_clk` flop while `scan_in` is timed
+  against `clk`), slew on 312 pins after detailed routing and a missing port
+  buffer on `scan_in[7]`, clock pin slew on 40 pins, and one M4 spacing
+  marker. The ECO stage on the routed database and the restitching of chain 7
+  are the next steps.
+- `scripts/reset_x_check.sh` fails on `scan_out`, which after stitching
+  carries the last flop of each chain.
+- The clock stage adds about 18,600 hold buffers, most of them on scan links
+  (`runs/clock_stage.rst`). Ordering the chains by clock leaf after the tree
+  would save most of them and has not been tried.
+- The design has about twice the plan's 50,000 cells (one lane; the plan's
+  unit estimates were about half of what synthesis gives). The limits file
+  allows 100,000 synthesized cells, which the size check uses.
+- Mutant survivors: three in the low bits of the IoU carry-save and Booth trees
+  and the table, and one in the offset limit compare of stage 1; the mutant
+  bars are met.
+- SRAM timing and power rest on the macros' typical-only views and are
+  estimates.
