@@ -60,8 +60,10 @@ figures are in ``runs/signoff.csv``, which ``signoff run --record`` writes::
        (worst 697 ps in an x-slab tree of the IoU unit), and ``scan_in[7]``
        without a port buffer.
    * - clocks
-     - 40 of 9,766 clock pins over 60 ps of slew at TT (worst 183.9 ps, on
-       the leaf of ``lane[0].grant_clk``). Port registers lie within 20 ps of
+     - 40 of 9,766 clock pins over 60 ps of slew at TT (worst 183.9 ps, on a
+       leaf of ``lane[0].grant_clk``). The gate's registers lie in two clusters
+       about 70 um apart, the gate went to their middle, and the leaf buffer
+       stands at x = 82 um while its registers sit at x = 10 to 25 um. Port registers lie within 20 ps of
        the mean arrival (461.6 ps at SS).
    * - routing
      - One M4 spacing marker between ``kept_read_data[0]`` and the pin of
