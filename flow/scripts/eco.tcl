@@ -49,6 +49,7 @@ set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
 
 remove_fillers
+source $::env(SHAD_RROI_SCRIPTS)/grt_pre.tcl
 global_route -start_incremental
 if {$slew || $capacitance} { repair_design -slew_margin 10 -cap_margin 10 }
 if {$setup < 0} { repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal }

@@ -348,13 +348,20 @@ for {set i 0} {$i < $chains} {incr i} {
     $iterm disconnect
     odb::dbInst_destroy $tie
   }
+  # The gate drives the port through a buffer of its own: the port's driver is a buffer, as on every
+  # other output, and the port's load stays off the gate.
   set gate [odb::dbInst_create $block $gate_master scan_out_gate_$i]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $enable_net
-  [$gate findITerm Y] connect $port_net
+  set gated_net [odb::dbNet_create $block scan_out_gated_$i]
+  [$gate findITerm Y] connect $gated_net
+  set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$i]
+  [$out_buffer findITerm A] connect $gated_net
+  [$out_buffer findITerm Y] connect $port_net
   set box [[$block findBTerm "scan_out\[$i\]"] getBBox]
   place_beside $gate [$box xMin] [$box yMin]
-  lappend added $gate
+  place_beside $out_buffer [$box xMin] [$box yMin]
+  lappend added $gate $out_buffer
 }
 
 # UNLOADED BUFFERS
@@ -383,7 +390,7 @@ global_connect
 detailed_placement
 check_placement -verbose
 set lockup_count [llength [concat {*}[dict values $lockups]]]
-utl::info FLW 929 "Placed [llength $added] new cells: $lockup_count lockups, $chains scan_in buffers, $chains scan_out gates."
+utl::info FLW 929 "Placed [llength $added] new cells: $lockup_count lockups, $chains scan_in buffers, $chains scan_out gates and buffers."
 
 # TRACE BACK
 # Each chain is read back from its scan_out port as the netlist now stands and must match the plan,
