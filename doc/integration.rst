@@ -347,39 +347,44 @@ and ``cfg_clk``. The shift SDC gives both pins a 10 ns clock, every port a
 4.0 ns budget and the clocks 100 ps of setup uncertainty. In functional mode
 ``scan_en`` is held low.
 
-Each chain takes its ``cfg_clk`` flops first. Where a chain passes from
-``cfg_clk`` to ``clk`` flops, a lockup latch (``DLLx1``, clocked by the
-``cfg_clk`` leaf) holds the data for the half cycle. In L1 only chain 7
-changes clock.
+The chains are stitched on the built clock tree, one clock leaf after
+another, so that 8,492 of the 9,749 links (87.1%) launch and capture on one
+leaf net (L2). Every chain starts and ends on a ``clk`` flop. The 64
+``cfg_clk`` flops form one run inside chain 7. At each change of clock a
+lockup latch (``DLLx1``, transparent low, clocked by the launching flop's
+leaf) holds the data for the half cycle, in both directions: ``scan_lockup_7_0``
+from ``clk`` into ``cfg_clk`` and ``scan_lockup_7_1`` back. Each ``scan_in``
+enters through a ``BUFx2`` port buffer beside its pin, and each ``scan_out`` is
+driven by a ``BUFx2`` after an ``AND2`` of the chain's last flop and
+``scan_en``, so that ``scan_out`` reads 0 in functional mode and is known
+after reset. ``SDFHx1`` has only an inverted output, so a chain inverts at
+every flop, which the tester's patterns allow for.
 
-=====  ========================================  ==========================  =====
-Chain  Length (flops)                            Lockup                      Run
-=====  ========================================  ==========================  =====
-0      611                                       none                        L1
-1      610                                       none                        L1
-2      611                                       none                        L1
-3      610                                       none                        L1
-4      611                                       none                        L1
-5      610                                       none                        L1
-6      610                                       none                        L1
-7      610: 64 ``cfg_clk``, then 546 ``clk``     ``scan_lockup_7``           L1
-8      611                                       none                        L1
-9      610                                       none                        L1
-10     610                                       none                        L1
-11     610                                       none                        L1
-12     611                                       none                        L1
-13     610                                       none                        L1
-14     610                                       none                        L1
-15     610                                       none                        L1
-=====  ========================================  ==========================  =====
+=====  ===============================================================  =====
+Chain  Length (flops)                                                   Run
+=====  ===============================================================  =====
+0      611                                                              L2
+1      610                                                              L2
+2      611                                                              L2
+3      610                                                              L2
+4      611                                                              L2
+5      610                                                              L2
+6      610                                                              L2
+7      610: 322 ``clk``, ``scan_lockup_7_0``, 64 ``cfg_clk``,           L2
+       ``scan_lockup_7_1``, 224 ``clk``
+8      611                                                              L2
+9      610                                                              L2
+10     610                                                              L2
+11     610                                                              L2
+12     611                                                              L2
+13     610                                                              L2
+14     610                                                              L2
+15     610                                                              L2
+=====  ===============================================================  =====
 
-Two faults stand in L1. Chain 7 starts on a ``cfg_clk`` flop while
-``scan_in[7]`` is timed against ``clk``, so the path from the port to that
-flop fails setup by 102 ps in functional mode and by 3.60 ns in shift at SS
-(S1). ``scan_in[7]`` also has no port buffer. Restitching the chain to start
-on a ``clk`` flop is an open step (*Shad-RROI*, section "Open"). ``scan_out``
-carries the last flop of each chain and is unknown after reset until the
-chains are shifted.
+The project's scan check (``scripts/scan_shift_check.sh``) shifts a pattern
+through every chain of the final netlist and reads it back at ``scan_out``.
+No ATPG patterns were generated.
 
 Routing over the block
 ----------------------

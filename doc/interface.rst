@@ -263,8 +263,9 @@ notes*.
 In shift mode ``scan_en`` is 1 and the tester drives one scan clock of at most
 100 MHz on both ``clk`` and ``cfg_clk``, from one source and in phase at the
 pins. The links between the two domains are timed as synchronous paths under
-that clock. Each ``scan_out`` is gated by ``scan_en`` at its pin, so it reads 0
-in functional mode and is known after reset.
+that clock. Each ``scan_out`` is gated by ``scan_en`` at its pin and driven
+through a port buffer, so it reads 0 in functional mode and is known after
+reset.
 
 Requests that meet
 ------------------

@@ -48,17 +48,47 @@ if {$slew == 0 && $capacitance == 0 && $setup >= 0 && $hold >= 0} {
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
 
+# The stock stages set the dont-use list themselves; load_design does not. Without it the first run of
+# this stage buffered a decoder net with HB1xp67, whose 166 ps after routing cost the path 75 ps.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# A tie cell far from its load. When the clock stage folded a constant inverter into a tie cell, the tie
+# kept the inverter's place, and with a single load it was not moved beside it: one TIEHI stood 195 um
+# from its load (465 ps of slew at u_iou/u_area/u_reduce/_4210_/C). Repair skips constant nets, so each
+# such tie moves beside its load here.
+set moved {}
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach load [$net getITerms] { if {[$load isInputSignal]} { lappend loads $load } }
+    if {[llength [$net getBTerms]]} { set loads {} ; break }
+  }
+  if {[llength $loads] != 1} continue
+  set box [[[lindex $loads 0] getInst] getBBox]
+  set tie_box [$inst getBBox]
+  set distance [expr {(abs([$box xMin] - [$tie_box xMin]) + abs([$box yMin] - [$tie_box yMin])) / double([$block getDbUnitsPerMicron])}]
+  if {$distance <= 10.0} continue
+  $inst setLocation [$box xMin] [$box yMin]
+  lappend moved $inst
+}
+utl::info FLW 984 "Moved [llength $moved] tie cells that stood more than 10 um from their single load."
+
 remove_fillers
 source $::env(SHAD_RROI_SCRIPTS)/grt_pre.tcl
 global_route -start_incremental
 if {$slew || $capacitance} { repair_design -slew_margin 10 -cap_margin 10 }
-if {$setup < 0} { repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal }
+# New nets carry no extracted parasitics until routed, so setup also keeps a margin.
+if {$setup < 10e-12} { repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_buffer_removal }
 # Routing again from the guides moves slack by a few picoseconds, so the repair keeps a margin.
-if {$hold < 0} { repair_timing -hold -hold_margin 10 }
+if {$hold < 10e-12} { repair_timing -hold -hold_margin 10 }
 
-set changed {}
+set changed $moved
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {$inst in $moved} continue
   if {[dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   } else {
