@@ -86,6 +86,10 @@ export LAYER_PARASITICS_FILE = $(SHAD_RROI_SCRIPTS)/parasitics.tcl
 export PRE_CTS_TCL = $(SHAD_RROI_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(SHAD_RROI_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Leaves at most 20 um across. In the release run two leaves of u_sampler/u_arbiter/c_clk with 10 and 11
+# registers spanned about 35 x 27 um on both sides of the west u_tile SRAM column; their clock wire, held
+# to M4 to M7, detoured round the macro and reached 25.5 fF and 153 ps of slew at TT.
+export CTS_CLUSTER_DIAMETER = 20
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # ROUTING

@@ -211,6 +211,57 @@ sampled check of 24,096 pairs are in ``tests/mutants/README.rst``; it is not a
 formal proof, and the mutant stays a survivor. ``signoff run --only
 design,bench,mutants``: 96.7% (29 of 30), control 100% (20 of 20).
 
+ECO stage: third form, on the closure layout
+--------------------------------------------
+
+The third form of the ECO stage (every signal wire removed, detailed routing
+from the updated guides) ran on the closure run's routed database in its clean
+clone, on 8 threads: 61 minutes in all, 54.6 minutes and 35.5 GB at peak in
+detailed routing, which ended with 0 violations. The repair added 368 hold
+buffers and 2 slew buffers and resized 12 cells (382 cells, 753 nets). A
+sign-off run of the parasitics, slack, electrical, clocks and routing checks on
+the result (``build/signoff/eco3``)::
+
+    PASS  routing      5 of 5 items passed
+    OPEN  slack        setup/func/SS: -0.075275 ns, u_decoder/step[1]$_SDFF_PN0_/QN to
+                       u_decoder/cosine[2]$_DFFE_PP_/D; 19 of 19896 endpoints miss
+    OPEN  electrical   slew/func/SS: 2 pins over; worst u_iou/u_area/u_reduce/_4210_/C 0.4651 ns,
+                       u_sampler/lane[0].u_lane/tap_q[67]$_DFF_P_/SI 0.3282 ns; port_buffers: 16 ports
+    OPEN  clocks       slew/func/TT: 87.111 ps, u_sampler/u_arbiter/c_sample[169]$_DFF_P_/CLK;
+                       25 of 9767 pins over
+    hold_slack_ns=0.004994
+
+Hold was met (+5.0 ps, from -16.9 ps). Three causes were read from the
+reports and the database:
+
+- Setup. The worst path runs through ``u_decoder/wire23721``, a
+  ``HB1xp67_ASAP7_75t_L`` that the ECO's ``repair_design`` put on a net of 14.5
+  fF: 165.7 ps and 273 ps of slew after routing. The stock stages set the
+  dont-use list in their own scripts (``set_dont_use $::env(DONT_USE_CELLS)``),
+  and ``load_design`` does not, so the ECO session had no dont-use list. The
+  repair also saw the new net without wire, since the SPEF predates it.
+- Slew at ``u_iou/u_area/u_reduce/_4210_/C``. The pin is the single load of
+  ``_4209__tie``, a ``TIEHIx1`` that ``tie_split.tcl`` made from a constant
+  inverter. The tie kept the inverter's place at x = 2.3 um, 195 um west of its
+  load, and the split loop leaves a tie with one load where it is. Repair skips
+  constant nets, so no stage after the clock stage could mend it.
+- Clock pin slew. All 25 pins are leaves of ``u_sampler/u_arbiter/c_clk``,
+  ``BUFx12`` leaves of 8 to 11 registers over up to 35 x 27 um. On
+  ``c_sample[169]`` at TT the leaf driver's output slew is 15.8 ps and the pin
+  sees 80.5 ps after 23.9 ps of wire delay on 19.8 fF: the leaf wires ran on
+  M2 and M3 (46 and 36 ohm/um in the platform's estimate), while the tree
+  builder sized the leaves for M5 (19 ohm/um). ORFS sets no clock layer range
+  (the platform's ``MIN_CLK_ROUTING_LAYER`` is read by no script).
+
+Fixes, all in the release run: the ECO session sets the flow's dont-use list,
+moves each tie cell that stands more than 10 um from its single load beside
+it, and repairs setup and hold to a 10 ps margin from any slack under 10 ps
+(the trial on the closure layout, stopped at detailed routing, moved 14 ties,
+resized 25 cells for 31 setup endpoints and added 423 hold buffers); global
+routing takes clock nets on M4 to M7 only (``grt_pre.tcl``); and each
+``scan_out`` gate drives its port through a ``BUFx2``. The cause of the far tie
+is in ``tie_split.tcl`` itself and is not changed; the ECO stage mends it.
+
 Not done
 --------
 

@@ -121,3 +121,25 @@ area without the macros.
      - 125,700
      - 22,369
      - ``first_pass.rst``
+   * - ``base`` (clean clone)
+     - commit ca1c090, closure fixes (stitch after the tree, tie split, gate copies, margins, macro halo)
+     - detailed route, GDS, full sign-off on the routed database without ECO (extracted, SS)
+     - -6.8
+     - not read
+     - -16.9 (SS), -12.6 (FF)
+     - 0
+     - 0 markers
+     - 113,157
+     - 14,918
+     - ``closure.rst``
+   * - ``eco`` (clean clone)
+     - commit 72e0893, ECO stage third form on the closure layout
+     - ECO, detailed route, GDS; sign-off of parasitics, slack, electrical, clocks and routing
+     - -75.3 (a ``HB1xp67`` repair buffer)
+     - -706
+     - +5.0
+     - 0
+     - 0 markers
+     - not read
+     - not read
+     - ``closure.rst``

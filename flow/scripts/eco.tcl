@@ -21,6 +21,24 @@ if {$step eq "extract"} {
 }
 read_spef $spef
 
+# SRAM INPUT HOLD
+# In the release run the fourth form of this stage repaired hold to its 10 ps margin, and the reroute
+# from the guides moved one SRAM write-data pin (u_kept/ram[0] wd_in[51], FF) by 11.6 ps to -1.6 ps in
+# the extraction for sign-off. Hold checks at the SRAM clock pins therefore carry 15 ps more hold
+# uncertainty in this session (25 ps against the SDC's 10 ps), so that their repair keeps 25 ps. The
+# SDC for sign-off is unchanged.
+set sram_clock_pins {}
+foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "clk"} { lappend sram_clock_pins $pin }
+  }
+}
+if {[llength $sram_clock_pins] != 10} {
+  utl::error FLW 985 "Found [llength $sram_clock_pins] SRAM clock pins, expected 10."
+}
+set_clock_uncertainty -hold 25 $sram_clock_pins
+utl::info FLW 986 "Hold uncertainty 25 ps at the clock pins of the 10 SRAM macros."
+
 proc shad_rroi_state {} {
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
