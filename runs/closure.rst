@@ -174,7 +174,10 @@ across leaves, whose clock paths change most with routed wire. We lowered
 ``HOLD_SLACK_MARGIN`` to 10 ps and let the ECO stage repair what routing and
 extraction take below zero.
 
-Result in the closure run:
+Result in the closure run. Hold buffers are counted by instance name in the
+final netlist: ``hold`` and a number for those of ``repair_timing``,
+``scan_hold_`` for those of ``scan_hold.tcl``. An earlier count of 2,830 for
+the closure run was made by a method that was not recorded and is withdrawn.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +187,7 @@ Result in the closure run:
      - Closure run (pre-ECO)
    * - Hold buffers in the final database
      - 18,054
-     - 2,830
+     - 4,448 (2,573 from repair, 1,875 from ``scan_hold.tcl``)
    * - Cells (final, physical cells aside)
      - 125,710
      - 113,157

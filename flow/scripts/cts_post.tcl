@@ -100,6 +100,43 @@ foreach entry $::shad_rroi_sram_clocks {
   utl::info FLW 963 [format "%s/clk on %s beside %s (leaf net %s, %.1f um from the pin), fed from %s." \
     $inst_name [$buffer getName] [$driver getName] [$best getName] [expr {$best_distance / double($dbu)}] [$parent getName]]
 }
+
+# LEAF DRIVERS BESIDE THEIR REGISTERS
+# The tree builder leaves a leaf buffer at its topology point, which can lie across a macro from the
+# registers it drives. One u_arbiter/c_clk leaf stood 57 um from its ten registers, on the far side of
+# the west u_tile SRAM column, and their clock pins reached 153 ps of slew at TT after routing. A leaf
+# buffer more than 10 um from the centre of its registers moves there, with the tree's dummy loads.
+set leaf_moves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  set dummies {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} { lappend dummies $load ; continue }
+    if {![regexp {^(DFF|SDF|ASYNC_DFF)} [[$load getMaster] getName]]} { set leaf 0 ; break }
+    set box [$load getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {!$leaf || [llength $xs] == 0} continue
+  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set box [$inst getBBox]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $cx) + abs(([$box yMin] + [$box yMax]) / 2 - $cy)) / double($dbu)}]
+  if {$distance <= 10.0} continue
+  foreach cell [list $inst {*}$dummies] {
+    set cell_box [$cell getBBox]
+    $cell setLocation [expr {$cx - [$cell_box getDX] / 2}] [expr {$cy - [$cell_box getDY] / 2}]
+  }
+  lappend leaf_moves [format "%s (%d registers, %.1f um)" [$inst getName] [llength $xs] $distance]
+}
+utl::info FLW 964 "Moved [llength $leaf_moves] leaf clock buffers beside their registers: [join $leaf_moves {; }]."
 detailed_placement
 
 # LATENCY BALANCING
