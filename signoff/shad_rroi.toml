@@ -29,7 +29,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched by placement"
+reason = "scan flops are swapped in after the floorplan and chains are stitched on the built clock tree, one clock leaf after another"
 
 # CROSSINGS
 [[crossing]]
