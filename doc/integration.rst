@@ -4,27 +4,31 @@ Shad-RROI integration notes
 Shad-RROI is one flat ASAP7 hard macro with the top cell ``shad_rroi``. It
 holds ten SRAM macros and is closed at 1.0 GHz at SS (0.63 V, 100 C). The NPU
 places two instances, one per core. These notes give what the top needs to
-place, power, clock, time and test the block, and the views that carry it. The
-block is not signed off yet. Four sign-off checks fail, as listed in
-*Shad-RROI*, section "Open". Of these, the scan port path and the missing
-port buffer on ``scan_in[7]`` touch the interface, and "Scan" below describes
-them.
+place, power, clock, time and test the block, and the views that carry it.
+The block is not signed off. Two sign-off checks stay open, as listed in
+*Shad-RROI*, section "Open": setup misses by 4.0 ps at SS on paths from the
+input ``crop_tready``, and one clock pin of 9,767 reaches 87.2 ps of slew at
+TT. The first touches the interface and is shown under "Port budgets".
 
 Runs
 ----
 
-Every table names the run its figures come from. A closure run is under way,
-and every figure marked L1, S1 or V1 is refreshed from its layout, sign-off
-run and views.
+Every table names the run its figures come from. The release run's figures
+(L2, S2, V2) replace those of the first full pass where they were measured
+again. The analyses of the timing models that were not repeated on L2 keep
+the first pass's figures and say so.
 
 =====  ========================================================================
 Run    What it is
 =====  ========================================================================
-L1     The final layout of variant ``base`` (``6_final.odb``, SHA-256 starting
-       ``fddb5f31``), 125,700 cells
-S1     The full sign-off run on L1, recorded in *First full pass: routing, GDS
-       and sign-off*, with extracted parasitics and 5% OCV
+L1     The first full pass's final layout, 125,700 cells (*First full pass:
+       routing, GDS and sign-off*)
+S1     The full sign-off run on L1, with extracted parasitics and 5% OCV
 V1     ``make views`` on L1 with the extraction of S1
+L2     The release run's final layout (*Release run: the closure's last misses
+       and release 1.0*), ``make signoff`` from a clean clone at commit 83e6b84
+S2     The full sign-off run on L2, recorded in ``runs/signoff.csv``
+V2     ``make views`` on L2 with the extraction of S2, and ``make views-check``
 =====  ========================================================================
 
 Outline and placement
@@ -82,13 +86,14 @@ to the straps adds to the block's.
 =============================  ============================  =====
 Figure                         Value                         Run
 =============================  ============================  =====
-Power on the workload          61.7 mW at TT (0.70 V), of    S1
+Power on the workload          61.9 mW at TT (0.70 V), of    S2
                                it 42.4 mW SRAM
 Current on each net            88.2 mA                       S1
 Current a strap, VDD           2.5 to 12.7 mA, 8.0 mean      S1
 Current a strap, VSS           2.5 to 16.4 mA, 8.0 mean      S1
 Static IR drop, VDD            2.67% (18.7 mV)               S1
 Static IR drop, VSS            1.98% (13.9 mV)               S1
+Static IR drop, worst rail     2.42% (16.9 mV)               S2
 =============================  ============================  =====
 
 The current of a strap is the sum over its V8 vias in the sign-off IR
@@ -117,16 +122,17 @@ insertion runs from the pin to the mean arrival at the block's registers,
 with no driver at the pin. Sign-off puts a ``BUFx4_ASAP7_75t_L`` on the pin,
 which adds about 24 ps at SS to its figure. The range is the Liberty's
 clock-tree path of the rising edge, from the earliest to the latest clock
-sink. Port registers lie within 20.4 ps of the mean at SS (S1).
+sink. Port registers lie within the 30 ps bar of the mean (S2). The ranges
+were read on V1 and not again on V2.
 
-======  ============  ===============  ============  ===============  =========  =====
-Corner  ``clk``       ``clk`` range    ``cfg_clk``   ``cfg_clk``      ``clk``    Run
-        mean (ps)     (ps)             mean (ps)     range (ps)       in S1
-======  ============  ===============  ============  ===============  =========  =====
-SS      437.5         329.8 to 499.4   113.9         110.1 to 119.7   461.6      V1
-TT      329.8         249.5 to 386.5   84.7          82.0 to 89.4     343.8      V1
-FF      267.6         204.7 to 321.1   68.4          66.1 to 72.3     276.7      V1
-======  ============  ===============  ============  ===============  =========  =====
+======  ============  ============  ================  =====
+Corner  ``clk``       ``cfg_clk``   ``clk`` mean in   Run
+        mean (ps)     mean (ps)     S2, driven (ps)
+======  ============  ============  ================  =====
+SS      407.8         112.3         432.2             V2
+TT      306.3         83.6          320.5             V2
+FF      247.8         67.4          256.9             V2
+======  ============  ============  ================  =====
 
 The pin capacitance is 12.8 fF on ``clk`` and 3.5 fF on ``cfg_clk`` at SS.
 
@@ -144,15 +150,17 @@ with 10 fF. The slacks are those of the worst port of each interface at SS.
 Interface    Clock        Input     Output     Input setup     Output setup     Run
                           budget    budget     slack (ps)      slack (ps)
 ===========  ===========  ========  =========  ==============  ===============  =====
-``box_*``    ``clk``      450 ps    450 ps     210.3           229.7            S1
-``feat_*``   ``clk``      400 ps    400 ps     178.2           319.0            S1
-``crop_*``   ``clk``      650 ps    650 ps     23.5            137.3            S1
-``kept_*``   ``clk``      450 ps    450 ps     129.7           287.5            S1
-``cfg_*``    ``cfg_clk``  2.5 ns    2.5 ns     2,264.4         2,287.4          S1
-``scan_*``   ``clk``      500 ps    500 ps     -102.4          174.6            S1
+``box_*``    ``clk``      450 ps    450 ps     185.6           208.9            S2
+``feat_*``   ``clk``      400 ps    400 ps     112.7           308.0            S2
+``crop_*``   ``clk``      650 ps    650 ps     -4.0            45.9             S2
+``kept_*``   ``clk``      450 ps    450 ps     26.5            264.7            S2
+``cfg_*``    ``cfg_clk``  2.5 ns    2.5 ns     2,265.2         2,303.3          S2
 ===========  ===========  ========  =========  ==============  ===============  =====
 
-The worst hold slack of a port path in S1 is 27.1 ps on inputs and 84.4 ps on
+The ``crop_tready`` input misses by 4.0 ps (open, see *Shad-RROI*, "Open").
+Its path holds three hold buffers, so the top gains nothing by driving it
+later. The ``scan_*`` ports are timed in the shift SDC. The worst hold slack
+of a port path in S1 is 27.1 ps on inputs and 84.4 ps on
 outputs at SS, and 10.5 ps and 36.9 ps at FF.
 
 The timing models carry these slacks, the block's OCV included, as
@@ -250,13 +258,13 @@ check moves each budget to sign-off's reference register, the late arrival
 at the model's clock pin plus the register's late insertion. It fails where
 the views name another register than sign-off.
 
-======  ==========================================  ===================
-Corner  Reference register (``clk``)                Late insertion (ps)
-======  ==========================================  ===================
-SS      ``u_decoder/height[3]``                     465.1
-TT      ``u_iou/s07_x_sum[18]``                     351.2
-FF      ``u_sampler/lane[0].u_lane/top[106]``       286.2
-======  ==========================================  ===================
+======  ===================================================  ===================  ===
+Corner  Reference register (``clk``)                         Late insertion (ps)  Run
+======  ===================================================  ===================  ===
+SS      ``u_iou/s13_cross_top[66]``                          436.2                V2
+TT      ``u_sampler/u_output/entry[3].entry_data[17]``       326.5                V2
+FF      ``u_iou/s10_offset_top[68]``                         264.1                V2
+======  ===================================================  ===================  ===
 
 The worst port of each interface then reads as follows against the flat
 sign-off slack, with 5 ps allowed.
@@ -264,13 +272,15 @@ sign-off slack, with 5 ps allowed.
 ========  ===================  ===================  =====
 Corner    Inputs (ps)          Outputs (ps)         Run
 ========  ===================  ===================  =====
-SS        -1.4 to +2.2         -0.0 to +3.3         V1
-TT        -1.2 to +1.5         -0.0 to +2.3         V1
-FF        -0.8 to +0.9         -0.0 to +1.2         V1
+SS        -1.2 to +2.3         -0.0 to +3.1         V2
+TT        -1.2 to +1.5         -0.0 to +2.2         V2
+FF        -0.6 to +0.9         -0.0 to +1.0         V2
 ========  ===================  ===================  =====
 
 - Counting from the same register closed every input, ``kept_tready``
   included, at every corner.
+- The bullets below and the ``box_tready`` split were measured on V1 and
+  not repeated on V2.
 - With the load correction every output passes. The worst output of each
   interface reads 3.3 ps better than flat timing at SS, 2.3 ps at TT and
   1.2 ps at FF, and ``cfg_ack`` reads as flat. Before the correction
@@ -348,7 +358,7 @@ and ``cfg_clk``. The shift SDC gives both pins a 10 ns clock, every port a
 ``scan_en`` is held low.
 
 The chains are stitched on the built clock tree, one clock leaf after
-another, so that 8,492 of the 9,749 links (87.1%) launch and capture on one
+another, so that 8,813 of the 9,749 links (90.4%) launch and capture on one
 leaf net (L2). Every chain starts and ends on a ``clk`` flop. The 64
 ``cfg_clk`` flops form one run inside chain 7. At each change of clock a
 lockup latch (``DLLx1``, transparent low, clocked by the launching flop's
@@ -370,8 +380,8 @@ Chain  Length (flops)                                                   Run
 4      611                                                              L2
 5      610                                                              L2
 6      610                                                              L2
-7      610: 322 ``clk``, ``scan_lockup_7_0``, 64 ``cfg_clk``,           L2
-       ``scan_lockup_7_1``, 224 ``clk``
+7      610: 170 ``clk``, ``scan_lockup_7_0``, 64 ``cfg_clk``,           L2
+       ``scan_lockup_7_1``, 376 ``clk``
 8      611                                                              L2
 9      610                                                              L2
 10     610                                                              L2
@@ -406,7 +416,7 @@ Views
 ``make views`` writes the views of the final layout into ``build/views``
 (``VIEWS_DIR``). Each timing model took 4.5 to 5.5 minutes at 4 threads, and
 the three took 7.8 minutes as one-thread sessions side by side
-(``make -j3 VIEWS_THREADS=1``). It needs a sign-off run on
+(``make -j3 VIEWS_THREADS=1``) on L1. It needs a sign-off run on
 that layout first, because the timing models and the parasitics use its
 extraction, and the models its copy of the layout. ``make views-check`` compares the views with the RTL and the
 floorplan, times the models at a wrapper against the flat sign-off timing
@@ -452,5 +462,5 @@ corner with a 10% derate. Paths into and out of the ten SRAMs are therefore
 estimates at SS and FF, and so are the block's internal slacks that rest on
 them. No port arc of the models passes through an SRAM, since every port has
 a register at the boundary. The SRAMs' power is only what their views and
-the limits state, 42.4 mW of the 61.7 mW (S1), so the supply currents and IR
+the limits state, 42.4 mW of the 61.9 mW (S2), so the supply currents and IR
 figures above are estimates as well.

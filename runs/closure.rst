@@ -268,6 +268,9 @@ is in ``tie_split.tcl`` itself and is not changed; the ECO stage mends it.
 Not done
 --------
 
+The release run (``release.rst``) took the items below further. They stand
+here as they were at the end of the closure run.
+
 - The ECO stage did not complete. Run 1 extracted in the repair session, and the detailed route then counted 1,140,354 violations (patches dropped by extraction). Run 2 extracted in a session of its own and stopped in the router's second pass on DRT-1231 at untouched flop pins beside new hold buffers. The committed third form removes every signal wire and routes from the updated guides; it was not run. The closure run was finished and signed off on the pre-ECO routed database, copied into the ECO variant by hand, with the file dates set so that make took the existing finish results.
 - ``port_buffers`` on ``scan_out``, 3 slew pins, 30 clock pins and the stage spread (150.3 ps against 150 ps) stay open, each in ``signoff/pending``.
 - ``rebuilt`` failed in the run, since the committed views were of the first pass; after ``make views-commit`` a ``signoff run --only rebuilt`` passed (4 of 4). ``make views-check`` passed on the closure layout.

@@ -143,3 +143,25 @@ area without the macros.
      - not read
      - not read
      - ``closure.rst``
+   * - ``base`` and ``eco`` (clean clone), first release try
+     - commit b970b3f, pulled to d1be2d2 before the ECO stage
+     - GDS and the sign-off extraction; the machine was replaced before sign-off
+     - +2.7 (own timing on the sign-off extraction)
+     - not read
+     - -1.6 (FF, SRAM write data)
+     - 0
+     - 0 markers
+     - 113,707
+     - not read
+     - ``release.rst``
+   * - ``base`` and ``eco`` (clean clone), release run
+     - commit 83e6b84, leaf buffers beside their registers, SRAM hold margin in the ECO
+     - full sign-off, own checks and view check (``runs/signoff.csv``)
+     - -4.0 (``crop_tready``)
+     - -15.5
+     - +8.2 (FF)
+     - 0
+     - 0 markers
+     - 112,580
+     - 14,831
+     - ``release.rst``

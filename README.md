@@ -4,49 +4,84 @@ Shad-RROI is the rotated-region crop and suppression engine of an edge vision
 NPU. It decodes score-sorted candidate boxes into oriented boxes, drops each
 candidate whose rotated IoU with an already kept box exceeds a threshold, and
 crops every kept box out of an eight-channel INT8 feature tile into 7 x 7 bins of
-2 x 2 bilinear samples. It is one flat ASAP7 hard macro closed at 1.0 GHz at SS
-(0.63 V, 100 C) with ten SRAM macros. The design is **not signed off**. The closure run (`make signoff` from a clean
-checkout, `runs/closure.rst`) passes 23 checks; slack (setup -6.8 ps, hold
--16.9 ps), electrical (3 slew pins, 16 `scan_out` ports without a port
-buffer) and clock pin slew (30 pins) stay open, with the IoU stage spread
-0.3 ps over its bar, because the ECO stage did not complete. The open items
-are in `signoff/pending`. Release 1.0 is not made.
+2 x 2 bilinear samples. It is one flat ASAP7 hard macro, 237.9 x 158.6 um,
+closed at 1.0 GHz at SS (0.63 V, 100 C), with ten SRAM macros and about
+113,000 placed cells. The NPU places two instances, one per core.
+
+The design is **not signed off**. The release run, `make signoff` from a clean
+clone at commit 83e6b84 (`runs/release.rst`), passes 25 of the command's
+checks and every project check. Two checks stay open, each in
+`signoff/pending` with its figure and cause: setup misses by 4.0 ps at SS on
+10 paths from the input `crop_tready`, and one clock pin of 9,767 reaches
+87.2 ps of slew at TT against 60 ps. Release 1.0 is made with these two items
+open.
 
 ![Final layout, one colour a unit: IoU red, lane blue, requantizer light blue, crop FIFO dark blue, scheduler and grid green, macros grey](runs/layout.png)
 
 ## Targets and measured results
 
-The table below is from the first full pass (`runs/first_pass.rst`). The
-closure run's figures are in `runs/closure.rst` and `runs/signoff.csv`:
-setup -6.8 ps, hold -16.9 ps, 3 slew pins, 30 clock pins over 60 ps (worst
-87.3 ps), no routing marker, power 62.9 mW, 113,157 cells with 2,830 hold
-buffers, reset and scan shift checks pass, view check passes.
+Figures are from the release run (commit 83e6b84, `runs/release.rst`,
+`runs/signoff.csv`) unless the row names another run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | WNS >= 0 | -102 ps on one path (`scan_in[7]` into a `cfg_clk` flop); `clk` paths +9.9 ps | `signoff` slack |
-| Setup in shift mode, 100 MHz | WNS >= 0 | -3.60 ns on the same path | `signoff` slack |
-| Hold at SS, TT and FF | >= 0 | +6.7 ps worst | `signoff` slack |
-| Slew, capacitance, fanout | Liberty and SDC limits | 312 pins over the slew limit at SS | `signoff` electrical |
-| Clock pin slew at TT | <= 60 ps | 183.9 ps on 40 of 9,766 pins | `signoff` clocks |
-| Port registers to mean arrival | <= 30 ps | 20.4 ps | `signoff` clocks |
-| Routing | no marker | 1 M4 spacing marker | `signoff` routing |
-| Static IR drop | <= 3% a rail | 2.67% VDD, 1.98% VSS | `signoff` ir |
-| Power on the workload | recorded | 61.7 mW at TT | `signoff` power |
+| Setup at SS, 1.0 GHz (func) | WNS >= 0 | -4.0 ps on 10 endpoints (`crop_tready` into `crop_tdata`), open | `signoff` slack |
+| Setup in shift mode, 100 MHz | WNS >= 0 | +486.9 ps | `signoff` slack |
+| Hold at SS, TT and FF | >= 0 | +26.1, +16.8, +8.2 ps | `signoff` slack |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff` electrical |
+| Clock pin slew at TT | <= 60 ps | 87.2 ps on 1 of 9,767 pins, open | `signoff` clocks |
+| Port registers to mean arrival | <= 30 ps | pass | `signoff` clocks |
+| Routing, DRC, LVS | no marker, no error | pass | `signoff` |
+| Static IR drop | <= 3% a rail | 2.42% (16.9 mV) | `signoff` ir |
+| Power on the workload | recorded | 61.9 mW at TT, of it 42.4 mW SRAM | `signoff` power |
 | Crop rate | `crop_cycles` x lanes <= 256 | 197 x 1 = 197 | bench `test=workload` |
 | Frame rate with tile loads | recorded | 211 cycles a crop | bench `test=workload` |
-| Suppression decision | <= 24 cycles, equal in RTL and netlist | 21 and 21 (final netlist) | `scripts/decision_latency.sh` |
-| SLVT share | <= 32% of cells | 2.1% (final netlist) | `scripts/vt_share.py` |
-| Register fanout after placement | <= 24 loads | 18 | `scripts/register_fanout.tcl` |
-| IoU stage slack spread | <= 150 ps after routing | 130.2 ps | `scripts/stage_spread.tcl` |
+| Suppression decision | <= 24 cycles, equal in RTL and netlist | 21 and 21 | `scripts/decision_latency.sh` |
+| SLVT share | <= 32% of cells | 1.8% | `scripts/vt_share.py` |
+| Register fanout after placement | <= 24 loads | 17 | `scripts/register_fanout.tcl` |
+| IoU stage slack spread | <= 150 ps after routing | 141.0 ps | `scripts/stage_spread.tcl` |
 | Scan shift through every chain | all 16 chains | 16 chains, 9,765 flops | `scripts/scan_shift_check.sh` |
-| Control outputs after reset | never unknown | known; `scan_out` unknown | `scripts/reset_x_check.sh` |
+| Control outputs after reset | never unknown | known, `scan_out` 0000 | `scripts/reset_x_check.sh` |
 | Starting utilization, outline | 54%, 3:2 | 53.9%, 237.9 x 158.6 um | `scripts/check_floorplan.tcl` |
-| Equivalence, RTL match, gate-level bench, crossings, LVS, DRC | pass | pass | `signoff` |
-| Bench | every run passes | 12 of 12 | `signoff` bench |
-| Coverage | 90% lines and branches | 95.6% lines, 91.6% branches | `signoff` coverage |
-| Mutants | 85% and 70% | 86.7% (26 of 30), 100% (20 of 20) | `signoff` mutants |
-| Cells | limits file: 100,000 planned, 1.5 times at most | 91,488 synthesized (buffers and ties aside), 125,700 final | `signoff` size |
+| Views against flat timing | within 5 ps | within 3.1 ps at every corner | `make views-check` |
+| Equivalence, RTL match, gate-level bench, crossings | pass | pass | `signoff` |
+| Bench | every run passes | 16 of 16 items | `signoff` bench |
+| Coverage | 90% lines and branches | 95.8% lines, 91.9% branches | `signoff` coverage |
+| Mutants | 85% and 70% | 96.7% (29 of 30), 100% | `signoff` mutants |
+| Cells | limits file: 100,000 planned, 1.5 times at most | 91,488 synthesized (buffers and ties aside), 112,580 placed | `signoff` size |
+
+## Release 1.0
+
+Version 1.0 is the commit that holds this README. Its layout is that of the
+release run at commit 83e6b84; the commits after it add the run's records,
+the rebuilt views, the pending list and documents, and change no flow input.
+The block is not signed off, and the open list below goes with it.
+
+The hand-off views are built by `make views` into `build/views` from the
+final layout and the sign-off run's extraction: the GDS, the LEF abstract,
+Liberty models at SS, TT and FF (each written in a session of its own), the
+final netlist with and without supply pins, SPEF for each corner and the SDC
+of each mode. The LEF and the three Liberty files are committed in `views/`,
+and sign-off's `rebuilt` check holds them equal to a fresh build. To rebuild
+the release from a clean checkout:
+
+    make signoff        # about 4 hours on 8 threads
+    make views-commit   # the views of this layout into views/
+    signoff run signoff/shad_rroi.toml --only rebuilt --out build/signoff/rebuilt
+
+`signoff run signoff/shad_rroi.toml --release` is not run, since two items
+are pending. How the integration team places, powers, clocks and times the
+block is in `doc/integration.rst`.
+
+## Size
+
+The specification's figure of about 50,000 placed cells was an estimate. The
+plan is corrected to the measured size, about 100,000 synthesized cells at one
+lane with the function unchanged: the IoU unit's rotated intersection at one
+pair every fourth cycle takes 46,000 cells, and the lane and the requantizer
+carry the eight INT8 channels of every sample. The unit table and the reason
+are in *Shad-RROI implementation plan*, section "Size". The limits file's
+`cells` is that plan figure, which the size check holds.
 
 ## Documents
 
@@ -59,14 +94,15 @@ buffers, reset and scan shift checks pass, view check passes.
 - `doc/verification.rst`: the bench, its runs and the case files.
 - `doc/integration.rst`: what the NPU top needs to place, power, clock, time
   and test the block, and the hand-off views.
-- `runs/`: the run table and the records of runs that decided something.
+- `runs/`: the run table (`runs/index.rst`) and the records of runs that
+  decided something; `runs/closure.rst` is the closure and release record.
 
 ## Building and checking
 
 The tools are those of the machine: the `signoff` command (the project's
-sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform,
-Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog and Python 3
-with NumPy.
+sign-off, a tool the project needs), OpenROAD-flow-scripts in `$FLOW_HOME` with
+the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus
+Verilog and Python 3 with NumPy.
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -81,36 +117,31 @@ Other targets: `make bench` (the top bench outside signoff), `make unit` (the
 IoU and sampler unit benches), `make cases` (regenerates tables, vectors and
 cases from the reference model in `model/`), `make place`, `make cts`,
 `make route` and `make final` (the flow to each stage, with a database and DEF
-per stage), `make signoff` (rebuilds to GDS, then every check of the command
-and the project's own checks), `make own-checks` (the own checks alone on the
-final layout) and `make selftest` (each own check on a bad input, which it
-must fail). `make views` writes the hand-off views of the final layout into
-`build/views` from the last sign-off run's extraction, `make views-check`
-holds them against the RTL, the floorplan and the flat sign-off timing, and
-`make views-commit` copies the abstract and the Liberty files into `views/`.
+per stage; `make final` includes the ECO stage on the routed database),
+`make signoff` (rebuilds to GDS, then every check of the command and the
+project's own checks, about four hours on 8 threads), `make own-checks`
+(the own checks alone on the final layout) and `make selftest` (each own check
+on a bad input, which it must fail). `make views` writes the hand-off views of
+the final layout into `build/views` from the last sign-off run's extraction,
+`make views-check` holds them against the RTL, the floorplan and the flat
+sign-off timing, and `make views-commit` copies the abstract and the Liberty
+files into `views/`.
 
 ## Open
 
-- Four sign-off checks fail, each in `signoff/pending` with its figure: one
-  scan port path (chain 7 starts on a `cfg_clk` flop while `scan_in` is timed
-  against `clk`), slew on 312 pins after detailed routing and a missing port
-  buffer on `scan_in[7]`, clock pin slew on 40 pins, and one M4 spacing
-  marker. The ECO stage on the routed database and the restitching of chain 7
-  are the next steps.
-- `scripts/reset_x_check.sh` fails on `scan_out`, which after stitching
-  carries the last flop of each chain.
-- The clock stage adds about 18,600 hold buffers, most of them on scan links
-  (`runs/clock_stage.rst`). Ordering the chains by clock leaf after the tree
-  would save most of them and has not been tried.
-- The design has about twice the plan's 50,000 cells (one lane; the plan's
-  unit estimates were about half of what synthesis gives). The limits file
-  allows 100,000 synthesized cells, which the size check uses.
-- Mutant survivors: three in the low bits of the IoU carry-save and Booth trees
-  and the table, and one in the offset limit compare of stage 1; the mutant
-  bars are met.
+- Setup at SS: -4.0 ps on 10 paths from `crop_tready` into
+  `u_sampler/u_output/crop_tdata`. The ECO stage's hold repair put three hold
+  buffers on that input path and the reroute took the last picoseconds. A
+  hold repair that keeps a setup margin is the next fix, not run.
+- Clock pin slew at TT: 87.2 ps at `u_iou/stage_valid[6]`, a register on a
+  trunk net of the `clk` tree. A leaf buffer of its own is the next fix, not
+  run.
+- `tie_split.tcl` leaves a single-load tie cell at a folded inverter's place;
+  the ECO stage moves such ties beside their load, and the cause is not fixed.
+- The clock stage's latency balancing leaves the `clk` group means 173.8 ps
+  apart; port registers meet their 30 ps bar, and hold is repaired.
+- One mutant survives (the stage-1 offset limit compare in the IoU unit); the
+  mutant bars are met.
 - SRAM timing and power rest on the macros' typical-only views and are
   estimates.
-- The Liberty views are nominal, since `write_timing_model` sets the SDC's
-  derates aside, so `make views-check` fails: at SS the inputs read up to
-  75 ps better than the flat sign-off timing and the outputs up to 20 ps
-  apart from it (*Shad-RROI integration notes*, "Port budgets").
+- No metal density fill was run, and no ATPG patterns were generated.
