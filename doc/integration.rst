@@ -91,9 +91,8 @@ Power on the workload          61.9 mW at TT (0.70 V), of    S2
 Current on each net            88.2 mA                       S1
 Current a strap, VDD           2.5 to 12.7 mA, 8.0 mean      S1
 Current a strap, VSS           2.5 to 16.4 mA, 8.0 mean      S1
-Static IR drop, VDD            2.67% (18.7 mV)               S1
-Static IR drop, VSS            1.98% (13.9 mV)               S1
-Static IR drop, worst rail     2.42% (16.9 mV)               S2
+Static IR drop, VDD            2.42% (16.9 mV)               S2
+Static IR drop, VSS            1.90% (13.3 mV)               S2
 =============================  ============================  =====
 
 The current of a strap is the sum over its V8 vias in the sign-off IR

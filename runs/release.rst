@@ -136,7 +136,16 @@ Result
 The sign-off command in the run gave SIGNOFF FAIL: 25 checks passed, slack
 and clocks were open, and ``rebuilt`` failed because the committed views were
 those of the closure layout. After ``make views-commit``, ``signoff run
---only rebuilt`` passed (4 of 4). The project's own checks all passed on the
+--only rebuilt`` passed (4 of 4). The checkout was then moved to commit
+c8d9725 (the rebuilt views, this run's ``runs/signoff.csv`` and the new
+pending rows; no flow input changed), and ``signoff run -j 15 --record`` on
+the same build folder gave, in 12 minutes::
+
+    SIGNOFF OPEN shad_rroi (not signed off): 26 passed; open: slack, clocks;
+    not applicable: lock, frozen, antenna, levels, faults, record
+
+with the same figures in ``runs/signoff.csv``. ``lock`` is not applicable in
+a clone outside the project's workspace. The project's own checks all passed on the
 final layout: scan shift through 16 chains (9,765 flops), reset with no
 unknown output (``scan_out 0000``), decision latency 21 cycles in RTL and
 netlist, SLVT 1.8% of cells, register fanout at most 17 after placement,
@@ -162,7 +171,7 @@ flat sign-off slack at each corner).
    * - Routing, DRC, LVS
      - pass
    * - Static IR drop
-     - 2.42% (16.9 mV)
+     - 2.42% VDD, 1.90% VSS
    * - Workload power at TT
      - 61.9 mW, of it 42.4 mW SRAM
    * - Wire length

@@ -10,7 +10,9 @@ closed at 1.0 GHz at SS (0.63 V, 100 C), with ten SRAM macros and about
 
 The design is **not signed off**. The release run, `make signoff` from a clean
 clone at commit 83e6b84 (`runs/release.rst`), passes 25 of the command's
-checks and every project check. Two checks stay open, each in
+checks and every project check; the command's verdict on the release
+layout with the rebuilt views committed is SIGNOFF OPEN (26 pass). Two
+checks stay open, each in
 `signoff/pending` with its figure and cause: setup misses by 4.0 ps at SS on
 10 paths from the input `crop_tready`, and one clock pin of 9,767 reaches
 87.2 ps of slew at TT against 60 ps. Release 1.0 is made with these two items
@@ -32,7 +34,7 @@ Figures are from the release run (commit 83e6b84, `runs/release.rst`,
 | Clock pin slew at TT | <= 60 ps | 87.2 ps on 1 of 9,767 pins, open | `signoff` clocks |
 | Port registers to mean arrival | <= 30 ps | pass | `signoff` clocks |
 | Routing, DRC, LVS | no marker, no error | pass | `signoff` |
-| Static IR drop | <= 3% a rail | 2.42% (16.9 mV) | `signoff` ir |
+| Static IR drop | <= 3% a rail | 2.42% VDD (16.9 mV), 1.90% VSS (13.3 mV) | `signoff` ir |
 | Power on the workload | recorded | 61.9 mW at TT, of it 42.4 mW SRAM | `signoff` power |
 | Crop rate | `crop_cycles` x lanes <= 256 | 197 x 1 = 197 | bench `test=workload` |
 | Frame rate with tile loads | recorded | 211 cycles a crop | bench `test=workload` |
