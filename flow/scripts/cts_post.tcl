@@ -1,6 +1,7 @@
 # POST_CTS_TCL: after the tree (the flow runs with SKIP_CTS_REPAIR_TIMING = 1).
 #   1. Each SRAM clock pin is hung on the leaf net of the register tree whose driver is nearest to
-#      it, below the net that it was on before the tree (cts_pre.tcl).
+#      it, below the net that it was on before the tree (cts_pre.tcl). Leaf buffers far from their
+#      registers move beside them, and registers hung on a trunk net get a leaf buffer of their own.
 #   2. Early groups of registers are delayed to the latest group's arrival (clock_balance.tcl).
 #   3. Scan chains are stitched on the built tree, by clock leaf (scan_stitch.tcl).
 #   4. The SDC is sourced again with ::clock_tree_built set, so that the port budgets count from the
@@ -137,6 +138,62 @@ foreach inst [$block getInsts] {
   lappend leaf_moves [format "%s (%d registers, %.1f um)" [$inst getName] [llength $xs] $distance]
 }
 utl::info FLW 964 "Moved [llength $leaf_moves] leaf clock buffers beside their registers: [join $leaf_moves {; }]."
+
+# REGISTERS ON TRUNK NETS
+# The tree builder can hang a register on a net that also drives buffers or clock gates further down the
+# tree. Such a net spans its subtree, and the balancing chains below add their inputs to it: in the
+# release run u_iou/stage_valid[6] stood on clknet_2_1_0_clk_regs, whose BUFx8 also drove ten balancing
+# buffers over 112 x 44 um, and its clock pin reached 87.2 ps of slew at TT. The registers of each such
+# net get a leaf buffer of their own at their centre; balancing then treats that leaf as a group.
+set trunk_leaves {}
+set trunk_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} continue
+  set registers {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} continue
+    set master [[$load getMaster] getName]
+    if {[regexp {^(DFF|SDF|ASYNC_DFF)} $master]} {
+      lappend registers $iterm
+    } elseif {[regexp {^(BUF|ICG|INV)} $master]} {
+      incr branches
+    }
+  }
+  if {![llength $registers] || !$branches} continue
+  set xs {}
+  set ys {}
+  foreach iterm $registers {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set master [[ord::get_db] findMaster [expr {[llength $registers] > 4 ? "BUFx12_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]]
+  set buffer [odb::dbInst_create $block $master "clkbuf_trunk_$trunk_index"]
+  set leaf_net [odb::dbNet_create $block "clknet_trunk_$trunk_index"]
+  incr trunk_index
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf_net
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  set box [$buffer getBBox]
+  $buffer setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend trunk_leaves [format "%s on %s (%d registers)" [$buffer getName] [$net getName] [llength $registers]]
+}
+utl::info FLW 965 "Gave [llength $trunk_leaves] groups of registers on trunk clock nets a leaf buffer: [join $trunk_leaves {; }]."
 detailed_placement
 
 # LATENCY BALANCING
