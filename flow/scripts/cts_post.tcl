@@ -161,13 +161,16 @@ foreach net [$block getNets] {
     set load [$iterm getInst]
     if {[string match clkload* [$load getName]]} continue
     set master [[$load getMaster] getName]
-    if {[regexp {^(DFF|SDF|ASYNC_DFF)} $master]} {
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(DFF|SDF|ASYNC_DFF)} $master] && $pin eq "CLK"} {
       lappend registers $iterm
-    } elseif {[regexp {^(BUF|ICG|INV)} $master]} {
+    } elseif {([regexp {^(BUF|INV)} $master] && $pin eq "A") || ([regexp {^ICG} $master] && $pin eq "CLK")} {
       incr branches
     }
   }
-  if {![llength $registers] || !$branches} continue
+  # A net with no register clock pin is no clock net; data nets driven by buffers are left alone.
+  set clock_pins [llength $registers]
+  if {!$clock_pins || !$branches} continue
   set xs {}
   set ys {}
   foreach iterm $registers {
