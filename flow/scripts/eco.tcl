@@ -100,12 +100,22 @@ global_route -start_incremental
 if {$slew || $capacitance} { repair_design -slew_margin 10 -cap_margin 10 }
 # New nets carry no extracted parasitics until routed, so setup also keeps a margin.
 if {$setup < 10e-12} { repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_buffer_removal }
-# Routing again from the guides moves slack by a few picoseconds, so the repair keeps a margin. A hold
-# buffer goes in only where setup keeps 20 ps: in the release run, with no setup margin here, the repair
-# put three buffers (about 92 ps at SS) on the input crop_tready for the hold of u_sampler/u_output/valid_q
-# (5.4 ps before the repair), which took the port's 70 setup paths from +52.6 ps to -6.4 ps in the flow's
-# extraction and to -4.0 ps at sign-off (crop_tdata[52]); sign-off's hold on those paths was then +33.7 ps.
-if {$hold < 10e-12} { repair_timing -hold -hold_margin 10 -setup_margin 20 }
+# Routing again from the guides moves slack by a few picoseconds, so the repair keeps a margin.
+# In the release run, with no setup margin here, the hold repair put three buffers (about 92 ps at SS)
+# on the input crop_tready for the hold of u_sampler/u_output/valid_q (5.4 ps before the repair), which
+# took the port's 70 setup paths from +52.6 ps to -6.4 ps in the flow's extraction and to -4.0 ps at
+# sign-off (crop_tdata[52]); sign-off's hold on those paths was then +33.7 ps. The repair adds a buffer
+# only where setup, before the buffer, exceeds the setup margin by the hold still missing, so one BUFx2
+# (about 30 ps at SS) may still take up to 30 ps of it: the margin is 40 ps. Where setup still ends under
+# 10 ps, setup is repaired once more without removing buffers, and the state is reported again.
+if {$hold < 10e-12} {
+  repair_timing -hold -hold_margin 10 -setup_margin 40
+  lassign [shad_rroi_state] slew capacitance setup hold
+  if {$setup < 10e-12} {
+    repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_buffer_removal
+    shad_rroi_state
+  }
+}
 
 set changed $moved
 foreach inst [$block getInsts] {
