@@ -5,18 +5,19 @@ Shad-RROI is one flat ASAP7 hard macro with the top cell ``shad_rroi``. It
 holds ten SRAM macros and is closed at 1.0 GHz at SS (0.63 V, 100 C). The NPU
 places two instances, one per core. These notes give what the top needs to
 place, power, clock, time and test the block, and the views that carry it.
-The block is not signed off. Two sign-off checks stay open, as listed in
-*Shad-RROI*, section "Open": setup misses by 4.0 ps at SS on paths from the
-input ``crop_tready``, and one clock pin of 9,767 reaches 87.2 ps of slew at
-TT. The first touches the interface and is shown under "Port budgets".
+The block is not signed off. One sign-off check stays open, as listed in
+*Shad-RROI*, section "Open": setup misses by 2.5 ps at SS on two paths inside
+the block, into an address pin of the kept-list SRAM ``u_kept/ram[0]``. It
+touches no port. The port registers arrive up to 46.7 ps from the mean at SS,
+within the limits file's 50 ps and over the plan's 30 ps; see "Clocks".
 
 Runs
 ----
 
-Every table names the run its figures come from. The release run's figures
-(L2, S2, V2) replace those of the first full pass where they were measured
-again. The analyses of the timing models that were not repeated on L2 keep
-the first pass's figures and say so.
+Every table names the run its figures come from. The committed views are
+those of the second release run (V3). Figures of L3, S3 and V3 replace older
+ones where they were read again; the rest keep the run that they name (L2,
+S2 and V2 are the release 1.0 layout, and were not read again on L3).
 
 =====  ========================================================================
 Run    What it is
@@ -29,6 +30,13 @@ L2     The release run's final layout (*Release run: the closure's last misses
        and release 1.0*), ``make signoff`` from a clean clone at commit 83e6b84
 S2     The full sign-off run on L2, recorded in ``runs/signoff.csv``
 V2     ``make views`` on L2 with the extraction of S2, and ``make views-check``
+L3     The second release run's final layout (*Second release run: a leaf for
+       the trunk register, hold repair that keeps setup*), ``make signoff``
+       from a clean clone at commit 7a7262c
+S3     The full sign-off run on L3, recorded in ``runs/signoff.csv`` at commit
+       ae2ebc2
+V3     ``make views`` on L3 with the extraction of S3, and ``make views-check``
+       (every interface within 3.0 ps of flat sign-off timing)
 =====  ========================================================================
 
 Outline and placement
@@ -86,13 +94,13 @@ to the straps adds to the block's.
 =============================  ============================  =====
 Figure                         Value                         Run
 =============================  ============================  =====
-Power on the workload          61.9 mW at TT (0.70 V), of    S2
+Power on the workload          62.0 mW at TT (0.70 V), of    S3
                                it 42.4 mW SRAM
 Current on each net            88.2 mA                       S1
 Current a strap, VDD           2.5 to 12.7 mA, 8.0 mean      S1
 Current a strap, VSS           2.5 to 16.4 mA, 8.0 mean      S1
-Static IR drop, VDD            2.42% (16.9 mV)               S2
-Static IR drop, VSS            1.90% (13.3 mV)               S2
+Static IR drop, VDD            2.42% (16.9 mV)               S3
+Static IR drop, VSS            1.90% (13.3 mV)               S3
 =============================  ============================  =====
 
 The current of a strap is the sum over its V8 vias in the sign-off IR
@@ -121,16 +129,18 @@ insertion runs from the pin to the mean arrival at the block's registers,
 with no driver at the pin. Sign-off puts a ``BUFx4_ASAP7_75t_L`` on the pin,
 which adds about 24 ps at SS to its figure. The range is the Liberty's
 clock-tree path of the rising edge, from the earliest to the latest clock
-sink. Port registers lie within the 30 ps bar of the mean (S2). The ranges
-were read on V1 and not again on V2.
+sink. Port registers lie within 46.7 ps of the mean at SS, 36.7 ps at TT and
+30.4 ps at FF (S3): inside the limits file's 50 ps, over the plan's 30 ps
+(S2 read 42.6 ps at SS, and these notes called it within 30 ps in error).
+The ranges were read on V1 and not again on V2 or V3.
 
 ======  ============  ============  ================  =====
 Corner  ``clk``       ``cfg_clk``   ``clk`` mean in   Run
-        mean (ps)     mean (ps)     S2, driven (ps)
+        mean (ps)     mean (ps)     S3, driven (ps)
 ======  ============  ============  ================  =====
-SS      407.8         112.3         432.2             V2
-TT      306.3         83.6          320.5             V2
-FF      247.8         67.4          256.9             V2
+SS      407.2         112.3         431.5             V3
+TT      305.6         83.6          319.8             V3
+FF      247.1         67.4          256.2             V3
 ======  ============  ============  ================  =====
 
 The pin capacitance is 12.8 fF on ``clk`` and 3.5 fF on ``cfg_clk`` at SS.
@@ -156,9 +166,10 @@ Interface    Clock        Input     Output     Input setup     Output setup     
 ``cfg_*``    ``cfg_clk``  2.5 ns    2.5 ns     2,265.2         2,303.3          S2
 ===========  ===========  ========  =========  ==============  ===============  =====
 
-The ``crop_tready`` input misses by 4.0 ps (open, see *Shad-RROI*, "Open").
-Its path holds three hold buffers, so the top gains nothing by driving it
-later. The ``scan_*`` ports are timed in the shift SDC. The worst hold slack
+In S2 the ``crop_tready`` input missed by 4.0 ps through three hold buffers
+of the ECO stage. In S3 its 70 paths have setup +29.1 ps at SS and hold
++20.0 ps at FF (read from S3's extraction by the project's own script); the
+table above keeps S2's figures. The ``scan_*`` ports are timed in the shift SDC. The worst hold slack
 of a port path in S1 is 27.1 ps on inputs and 84.4 ps on
 outputs at SS, and 10.5 ps and 36.9 ps at FF.
 

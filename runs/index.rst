@@ -165,3 +165,14 @@ area without the macros.
      - 112,580
      - 14,831
      - ``release.rst``
+   * - ``base`` and ``eco`` (clean clone), second release run
+     - commit 7a7262c, leaf buffers for registers on trunk clock nets, ECO hold repair keeping 40 ps of setup
+     - full sign-off, own checks and view check (``runs/signoff.csv``)
+     - -2.5 (``u_kept/ram[0]`` address)
+     - -2.6
+     - +8.2 (FF)
+     - 0
+     - 0 markers
+     - 112,696
+     - 14,842
+     - ``release_1_1.rst``

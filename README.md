@@ -8,56 +8,62 @@ crops every kept box out of an eight-channel INT8 feature tile into 7 x 7 bins o
 closed at 1.0 GHz at SS (0.63 V, 100 C), with ten SRAM macros and about
 113,000 placed cells. The NPU places two instances, one per core.
 
-The design is **not signed off**. The release run, `make signoff` from a clean
-clone at commit 83e6b84 (`runs/release.rst`), passes 25 of the command's
-checks and every project check; the command's verdict on the release
-layout with the rebuilt views committed is SIGNOFF OPEN (26 pass). Two
-checks stay open, each in
-`signoff/pending` with its figure and cause: setup misses by 4.0 ps at SS on
-10 paths from the input `crop_tready`, and one clock pin of 9,767 reaches
-87.2 ps of slew at TT against 60 ps. Release 1.0 is made with these two items
-open.
+The design is **not signed off**. The second release run, `make signoff`
+from a clean clone at commit 7a7262c (`runs/release_1_1.rst`), passes every
+project check; with that layout's views committed and the closed clock item
+taken off the pending list (commit ae2ebc2), the command's verdict on it is
+SIGNOFF OPEN (27 pass, slack open). One
+check stays open, in `signoff/pending` with its figure and cause: setup
+misses by 2.5 ps at SS on 2 paths into an address pin of the kept-list SRAM
+`u_kept/ram[0]`, through two hold buffers of the ECO stage. The clock pin
+slew and the `crop_tready` setup miss of release 1.0 are closed. Release 1.1
+is made with this item open.
 
 ![Final layout, one colour a unit: IoU red, lane blue, requantizer light blue, crop FIFO dark blue, scheduler and grid green, macros grey](runs/layout.png)
 
 ## Targets and measured results
 
-Figures are from the release run (commit 83e6b84, `runs/release.rst`,
-`runs/signoff.csv`) unless the row names another run.
+Figures are from the second release run (commit 7a7262c, sign-off recorded
+at commit ae2ebc2, `runs/release_1_1.rst`, `runs/signoff.csv`) unless the row
+names another run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz (func) | WNS >= 0 | -4.0 ps on 10 endpoints (`crop_tready` into `crop_tdata`), open | `signoff` slack |
-| Setup in shift mode, 100 MHz | WNS >= 0 | +486.9 ps | `signoff` slack |
-| Hold at SS, TT and FF | >= 0 | +26.1, +16.8, +8.2 ps | `signoff` slack |
+| Setup at SS, 1.0 GHz (func) | WNS >= 0 | -2.5 ps on 2 endpoints (`u_kept/ram[0]` address), open | `signoff` slack |
+| Setup in shift mode, 100 MHz | WNS >= 0 | +485.0 ps | `signoff` slack |
+| Hold at SS, TT and FF | >= 0 | +23.1, +16.4, +8.2 ps | `signoff` slack |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff` electrical |
-| Clock pin slew at TT | <= 60 ps | 87.2 ps on 1 of 9,767 pins, open | `signoff` clocks |
-| Port registers to mean arrival | <= 30 ps | pass | `signoff` clocks |
+| Clock pin slew at TT | <= 60 ps | 42.1 ps, 0 of 9,767 pins over | `signoff` clocks |
+| Port registers to mean arrival | plan: <= 30 ps; limits file: <= 50 ps | 46.7 ps at SS: within the limit, over the plan's 30 ps (release run 42.6 ps, reported there as a pass in error) | `signoff` clocks |
 | Routing, DRC, LVS | no marker, no error | pass | `signoff` |
 | Static IR drop | <= 3% a rail | 2.42% VDD (16.9 mV), 1.90% VSS (13.3 mV) | `signoff` ir |
-| Power on the workload | recorded | 61.9 mW at TT, of it 42.4 mW SRAM | `signoff` power |
+| Power on the workload | recorded | 62.0 mW at TT, of it 42.4 mW SRAM | `signoff` power |
 | Crop rate | `crop_cycles` x lanes <= 256 | 197 x 1 = 197 | bench `test=workload` |
 | Frame rate with tile loads | recorded | 211 cycles a crop | bench `test=workload` |
 | Suppression decision | <= 24 cycles, equal in RTL and netlist | 21 and 21 | `scripts/decision_latency.sh` |
-| SLVT share | <= 32% of cells | 1.8% | `scripts/vt_share.py` |
+| SLVT share | <= 32% of cells | 1.7% | `scripts/vt_share.py` |
 | Register fanout after placement | <= 24 loads | 17 | `scripts/register_fanout.tcl` |
-| IoU stage slack spread | <= 150 ps after routing | 141.0 ps | `scripts/stage_spread.tcl` |
+| IoU stage slack spread | <= 150 ps after routing | 146.8 ps | `scripts/stage_spread.tcl` |
 | Scan shift through every chain | all 16 chains | 16 chains, 9,765 flops | `scripts/scan_shift_check.sh` |
 | Control outputs after reset | never unknown | known, `scan_out` 0000 | `scripts/reset_x_check.sh` |
 | Starting utilization, outline | 54%, 3:2 | 53.9%, 237.9 x 158.6 um | `scripts/check_floorplan.tcl` |
-| Views against flat timing | within 5 ps | within 3.1 ps at every corner | `make views-check` |
+| Views against flat timing | within 5 ps | within 3.0 ps at every corner | `make views-check` |
 | Equivalence, RTL match, gate-level bench, crossings | pass | pass | `signoff` |
 | Bench | every run passes | 16 of 16 items | `signoff` bench |
 | Coverage | 90% lines and branches | 95.8% lines, 91.9% branches | `signoff` coverage |
 | Mutants | 85% and 70% | 96.7% (29 of 30), 100% | `signoff` mutants |
-| Cells | limits file: 100,000 planned, 1.5 times at most | 91,488 synthesized (buffers and ties aside), 112,580 placed | `signoff` size |
+| Cells | limits file: 100,000 planned, 1.5 times at most | 91,488 synthesized (buffers and ties aside), 112,696 placed | `signoff` size |
 
-## Release 1.0
+## Release 1.1
 
-Version 1.0 is the commit that holds this README. Its layout is that of the
-release run at commit 83e6b84; the commits after it add the run's records,
-the rebuilt views, the pending list and documents, and change no flow input.
-The block is not signed off, and the open list below goes with it.
+Version 1.1 is the commit that holds this README. Its layout is that of the
+second release run at commit 7a7262c (`runs/release_1_1.rst`); the commits
+after it add the rebuilt views, the pending list, the run's records and
+documents, and change no flow input. Against release 1.0 (commit 83e6b84,
+`runs/release.rst`) it closes the clock pin slew (a register on a trunk net
+of the `clk` tree gets its own leaf buffer) and the `crop_tready` setup miss
+(the ECO stage's hold repair keeps 40 ps of setup). The block is not signed
+off, and the open list below goes with it.
 
 The hand-off views are built by `make views` into `build/views` from the
 final layout and the sign-off run's extraction: the GDS, the LEF abstract,
@@ -67,12 +73,12 @@ of each mode. The LEF and the three Liberty files are committed in `views/`,
 and sign-off's `rebuilt` check holds them equal to a fresh build. To rebuild
 the release from a clean checkout:
 
-    make signoff        # about 4 hours on 8 threads
+    make signoff        # about 4 hours on 8 threads (246 minutes in the second release run)
     make views-commit   # the views of this layout into views/
     signoff run signoff/shad_rroi.toml --only rebuilt --out build/signoff/rebuilt
 
-`signoff run signoff/shad_rroi.toml --release` is not run, since two items
-are pending. How the integration team places, powers, clocks and times the
+`signoff run signoff/shad_rroi.toml --release` is not run, since one item is
+pending. How the integration team places, powers, clocks and times the
 block is in `doc/integration.rst`.
 
 ## Size
@@ -97,7 +103,8 @@ are in *Shad-RROI implementation plan*, section "Size". The limits file's
 - `doc/integration.rst`: what the NPU top needs to place, power, clock, time
   and test the block, and the hand-off views.
 - `runs/`: the run table (`runs/index.rst`) and the records of runs that
-  decided something; `runs/closure.rst` is the closure and release record.
+  decided something; `runs/closure.rst` is the closure record, `runs/release.rst` that of
+  release 1.0 and `runs/release_1_1.rst` that of release 1.1.
 
 ## Building and checking
 
@@ -131,17 +138,19 @@ files into `views/`.
 
 ## Open
 
-- Setup at SS: -4.0 ps on 10 paths from `crop_tready` into
-  `u_sampler/u_output/crop_tdata`. The ECO stage's hold repair put three hold
-  buffers on that input path and the reroute took the last picoseconds. A
-  hold repair that keeps a setup margin is the next fix, not run.
-- Clock pin slew at TT: 87.2 ps at `u_iou/stage_valid[6]`, a register on a
-  trunk net of the `clk` tree. A leaf buffer of its own is the next fix, not
-  run.
+- Setup at SS: -2.5 ps on 2 paths from `u_sampler/u_scheduler/kept_q[0]` into
+  the address pins `addr_in[3]` and `addr_in[2]` of `u_kept/ram[0]`. Two hold
+  buffers of the ECO stage's SRAM hold repair sit on the path; the repair
+  rated their new nets without parasitics (wire-load model), and routed, the
+  first drives 7.7 fF in 121 ps. Parasitics for the repair's new nets, or a
+  threshold-voltage swap on the routed and extracted database, is the next
+  fix, not run.
+- Port registers arrive up to 46.7 ps from the mean `clk` arrival at SS: within
+  the limits file's 50 ps, over the plan's 30 ps (*Shad-RROI implementation
+  plan*, section "Power grid and clock tree"). Release 1.0 read 42.6 ps
+  and reported it as a pass in error. Not investigated.
 - `tie_split.tcl` leaves a single-load tie cell at a folded inverter's place;
   the ECO stage moves such ties beside their load, and the cause is not fixed.
-- The clock stage's latency balancing leaves the `clk` group means 173.8 ps
-  apart; port registers meet their 30 ps bar, and hold is repaired.
 - One mutant survives (the stage-1 offset limit compare in the IoU unit); the
   mutant bars are met.
 - SRAM timing and power rest on the macros' typical-only views and are
