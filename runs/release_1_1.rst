@@ -34,7 +34,9 @@ Tries
      - fa89b9d (setup margin 20 ps in the hold repair) and 7a7262c (40 ps)
      - the repair of each; both were ended by the kernel's out-of-memory
        killer in detailed routing (about 33 GB each beside the clean run)
-     - with 40 ps the hold repair added 1,082 buffers and left its own
+     - with 20 ps the hold repair added 1,090 buffers and reached its
+       10 ps margin (worst at ``crop_tdata[19]``, a ``crop_tready`` path);
+       with 40 ps it added 1,082 buffers and left its own
        worst hold at 8.1 ps on ``u_sampler/u_output/read_pointer[3]`` (a
        ``crop_tready`` path, RSZ-0064) rather than take setup under its
        margin; own setup 10.0 ps
