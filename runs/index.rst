@@ -178,12 +178,12 @@ area without the macros.
      - ``release_1_1.rst``
    * - ``base``, ``eco`` and ``final`` (clean clone), third release run
      - commit fd8a3d8, SRAM setup uncertainty in the ECO, threshold-voltage stage; stage rerun at 25883a7
-     - GDS; on the corrected layout parasitics, slack, routing and LVS only
+     - GDS; full sign-off of the corrected layout in the next session: SIGNOFF PASS, not recorded
      - +10.6 (sign-off, corrected layout)
-     - not read
+     - 0
      - +7.9 (FF)
      - 0
-     - 54 open nets in the first form of the stage; corrected layout: routing and LVS pass (partial run)
-     - not read
-     - not read
+     - 54 open nets in the first form of the stage; corrected layout: routing, DRC and LVS pass
+     - 112,698
+     - 14,842
      - ``release_1_2.rst``

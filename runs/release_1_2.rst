@@ -102,11 +102,51 @@ and the stages after it only (the ECO stage's inputs were unchanged); the
 sign-off extraction of the corrected layout passed (``parasitics``, 3 of 3),
 and ``make views`` rebuilt the hand-off views from it, which are committed.
 
+Full sign-off of the corrected layout
+-------------------------------------
+
+In the next session the full sign-off ran on the corrected layout in the same
+build, with the configuration and documents of commit cba9ac0 and the views
+committed at 216a766 (``signoff run -j 6``, 15:01 to 15:37, no ``--record``;
+the run's folder held no ``../shared/lock``, so ``lock`` was not
+applicable)::
+
+    SIGNOFF PASS shad_rroi: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+=========================================  ==============================================
+Figure                                     Corrected layout, full sign-off
+=========================================  ==============================================
+Setup (func) at SS, TT, FF                 +10.6, +109.2, +141.9 ps
+Hold (func) at SS, TT, FF                  +23.5, +17.0, +7.9 ps
+Setup (shift) at SS                        +483.4 ps
+Clock pin slew at TT                       39.9 ps, 0 of 9,767 pins over 60 ps
+Port registers to their mean (``clk``)     47.5 ps SS, 37.3 ps TT, 31.0 ps FF (at most 50)
+Static IR drop                             2.42% VDD (16.9 mV), 1.90% VSS (13.3 mV)
+Power on the workload at TT                62.0 mW, of it 42.4 mW SRAM
+Cells placed, cell area                    112,698, 14,842 um2
+DRC                                        0 markers judged (77 of 384 windows)
+Mutants                                    96.7% (29 of 30), 100% control
+=========================================  ==============================================
+
+The project's own checks (``make own-checks``) then passed on the same
+layout: 16 chains shift, ``scan_out`` 0000 after reset, decision latency 21
+in RTL and netlist, SLVT 1.7%, register fanout 17, IoU stage spread
+140.3 ps. The stage spread read the SS parasitics of the in-run sign-off
+folder, extracted from the layout before the swaps were corrected (the two
+differ only in the wires of the 54 nets). ``make views-check``
+with ``VIEWS_SIGNOFF=build/signoff/full`` passed, every interface within
+3.0 ps of flat timing (-1.3 to +3.0 ps). Run with the default sign-off folder it failed,
+because that folder held the in-run report of the uncorrected layout, whose
+reference register differs (``u_decoder/centre_y[5]`` against
+``u_iou/s06_corner_y[28]``).
+
+The port registers stay over the plan's 30 ps at SS and TT.
+
 Not done
 --------
 
-- The full sign-off of the corrected layout (``signoff run --record``) did not
-  fit in the session: the final stages and the views took until 14:15. A
+- In the session of the run, the full sign-off of the corrected layout
+  (``signoff run --record``) did not fit: the final stages and the views took until 14:15. A
   partial run on that layout (``--only parasitics,slack,routing,lvs``,
   14:17 to 14:31) gave parasitics 3 of 3, routing 5 of 5 and LVS 7 of 7, and
   slack 36 of 37, failing only on its pending row ("nothing fails under the
@@ -115,9 +155,10 @@ Not done
   +17.0 and +7.9 ps; shift setup +483.4 ps at SS. The row is removed and
   ``signoff/pending`` is empty. DRC, electrical, clocks, IR, power, the
   rebuilt views, the own checks and ``make views-check`` were not run on
-  that layout, and nothing was recorded in ``runs/signoff.csv``.
+  that layout in that session (they ran in the next, above), and nothing
+  was recorded in ``runs/signoff.csv``.
 - No clean-clone run at commit 25883a7 was made; the layout above comes from
   the clean run at fd8a3d8 with the stage rerun.
-- Port registers: 46.7 ps from the mean at SS in the second release run, over
-  the plan's 30 ps; the late ones are behind the ``write_clk`` and
-  ``out_clk`` gates. Not fixed.
+- Port registers: 47.5 ps from the mean at SS on the corrected layout (46.7
+  ps in the second release run), over the plan's 30 ps; the late ones are
+  behind the ``write_clk`` and ``out_clk`` gates. Not fixed.
