@@ -5,20 +5,21 @@ Shad-RROI is one flat ASAP7 hard macro with the top cell ``shad_rroi``. It
 holds ten SRAM macros and is closed at 1.0 GHz at SS (0.63 V, 100 C). The NPU
 places two instances, one per core. These notes give what the top needs to
 place, power, clock, time and test the block, and the views that carry it.
-The block is not signed off. Release 1.1's setup miss (2.5 ps at SS inside
-the block, into an address pin of ``u_kept/ram[0]``, touching no port) is
-closed in the third release run's layout (setup +10.6 ps at SS in a partial
-sign-off run), whose full sign-off was not run; see *Shad-RROI*, section
-"Open". The figures below are those of the runs that they name. The port registers arrive up to 46.7 ps from the mean at SS,
-within the limits file's 50 ps and over the plan's 30 ps; see "Clocks".
+Release 1.1's setup miss (2.5 ps at SS inside the block, into an address pin
+of ``u_kept/ram[0]``, touching no port) is closed in the third release run's
+corrected layout (L4), whose full sign-off passed (S4, setup +10.6 ps at SS).
+The figures below are those of the runs that they name. The port registers
+arrive up to 47.5 ps from the mean at SS, within the sign-off command's 50 ps
+and over the plan's 30 ps; see "Clocks".
 
 Runs
 ----
 
 Every table names the run its figures come from. The committed views are
-those of the second release run (V3). Figures of L3, S3 and V3 replace older
-ones where they were read again; the rest keep the run that they name (L2,
-S2 and V2 are the release 1.0 layout, and were not read again on L3).
+those of the third release run's corrected layout (V4). Figures of L4, S4 and
+V4 replace older ones where they were read again; the rest keep the run that
+they name (L2, S2 and V2 are the release 1.0 layout, L3, S3 and V3 that of
+release 1.1).
 
 =====  ========================================================================
 Run    What it is
@@ -38,6 +39,13 @@ S3     The full sign-off run on L3, recorded in ``runs/signoff.csv`` at commit
        ae2ebc2
 V3     ``make views`` on L3 with the extraction of S3, and ``make views-check``
        (every interface within 3.0 ps of flat sign-off timing)
+L4     The third release run's corrected layout (*Third release run: the SRAM
+       pins' setup uncertainty and a threshold-voltage stage*), ``make
+       signoff`` from a clean clone at commit fd8a3d8 with the
+       threshold-voltage stage rerun at commit 25883a7
+S4     The full sign-off run on L4 (SIGNOFF PASS, not recorded)
+V4     ``make views`` on L4 with the extraction of its parasitics check, and
+       ``make views-check`` against S4 (every interface within 3.0 ps)
 =====  ========================================================================
 
 Outline and placement
@@ -95,13 +103,13 @@ to the straps adds to the block's.
 =============================  ============================  =====
 Figure                         Value                         Run
 =============================  ============================  =====
-Power on the workload          62.0 mW at TT (0.70 V), of    S3
+Power on the workload          62.0 mW at TT (0.70 V), of    S4
                                it 42.4 mW SRAM
 Current on each net            88.2 mA                       S1
 Current a strap, VDD           2.5 to 12.7 mA, 8.0 mean      S1
 Current a strap, VSS           2.5 to 16.4 mA, 8.0 mean      S1
-Static IR drop, VDD            2.42% (16.9 mV)               S3
-Static IR drop, VSS            1.90% (13.3 mV)               S3
+Static IR drop, VDD            2.42% (16.9 mV)               S4
+Static IR drop, VSS            1.90% (13.3 mV)               S4
 =============================  ============================  =====
 
 The current of a strap is the sum over its V8 vias in the sign-off IR
@@ -130,18 +138,20 @@ insertion runs from the pin to the mean arrival at the block's registers,
 with no driver at the pin. Sign-off puts a ``BUFx4_ASAP7_75t_L`` on the pin,
 which adds about 24 ps at SS to its figure. The range is the Liberty's
 clock-tree path of the rising edge, from the earliest to the latest clock
-sink. Port registers lie within 46.7 ps of the mean at SS, 36.7 ps at TT and
-30.4 ps at FF (S3): inside the limits file's 50 ps, over the plan's 30 ps
-(S2 read 42.6 ps at SS, and these notes called it within 30 ps in error).
-The ranges were read on V1 and not again on V2 or V3.
+sink. Port registers lie within 47.5 ps of the mean at SS, 37.3 ps at TT and
+31.0 ps at FF (S4): inside the sign-off command's 50 ps, over the plan's 30 ps
+(S3 read 46.7 ps and S2 42.6 ps at SS, and these notes once called S2's
+figure within 30 ps in error). The latest are the tile write-data registers
+behind the ``u_sampler/u_tile/write_clk`` gate (``write_data[21]`` 47.5 ps
+after the mean at SS). The ranges were read on V1 and not again since.
 
 ======  ============  ============  ================  =====
 Corner  ``clk``       ``cfg_clk``   ``clk`` mean in   Run
-        mean (ps)     mean (ps)     S3, driven (ps)
+        mean (ps)     mean (ps)     S4, driven (ps)
 ======  ============  ============  ================  =====
-SS      407.2         112.3         431.5             V3
-TT      305.6         83.6          319.8             V3
-FF      247.1         67.4          256.2             V3
+SS      408.2         112.3         432.5             V4
+TT      306.4         83.5          320.5             V4
+FF      247.7         67.4          256.9             V4
 ======  ============  ============  ================  =====
 
 The pin capacitance is 12.8 fF on ``clk`` and 3.5 fF on ``cfg_clk`` at SS.
@@ -160,17 +170,18 @@ with 10 fF. The slacks are those of the worst port of each interface at SS.
 Interface    Clock        Input     Output     Input setup     Output setup     Run
                           budget    budget     slack (ps)      slack (ps)
 ===========  ===========  ========  =========  ==============  ===============  =====
-``box_*``    ``clk``      450 ps    450 ps     185.6           208.9            S2
-``feat_*``   ``clk``      400 ps    400 ps     112.7           308.0            S2
-``crop_*``   ``clk``      650 ps    650 ps     -4.0            45.9             S2
-``kept_*``   ``clk``      450 ps    450 ps     26.5            264.7            S2
-``cfg_*``    ``cfg_clk``  2.5 ns    2.5 ns     2,265.2         2,303.3          S2
+``box_*``    ``clk``      450 ps    450 ps     197.6           244.6            S4
+``feat_*``   ``clk``      400 ps    400 ps     111.0           308.7            S4
+``crop_*``   ``clk``      650 ps    650 ps     28.8            53.3             S4
+``kept_*``   ``clk``      450 ps    450 ps     78.7            286.2            S4
+``cfg_*``    ``cfg_clk``  2.5 ns    2.5 ns     2,263.6         2,304.6          S4
 ===========  ===========  ========  =========  ==============  ===============  =====
 
 In S2 the ``crop_tready`` input missed by 4.0 ps through three hold buffers
-of the ECO stage. In S3 its 70 paths have setup +29.1 ps at SS and hold
-+20.0 ps at FF (read from S3's extraction by the project's own script); the
-table above keeps S2's figures. The ``scan_*`` ports are timed in the shift SDC. The worst hold slack
+of the ECO stage; since release 1.1 the ECO stage's hold repair keeps 40 ps
+of setup, and in S4 the worst ``crop_*`` input (``crop_tready``) has +28.8
+ps. The slacks are those that ``make views-check`` reads from the sign-off
+report. The ``scan_*`` ports are timed in the shift SDC. The worst hold slack
 of a port path in S1 is 27.1 ps on inputs and 84.4 ps on
 outputs at SS, and 10.5 ps and 36.9 ps at FF.
 
@@ -272,9 +283,9 @@ the views name another register than sign-off.
 ======  ===================================================  ===================  ===
 Corner  Reference register (``clk``)                         Late insertion (ps)  Run
 ======  ===================================================  ===================  ===
-SS      ``u_iou/s13_cross_top[66]``                          436.2                V2
-TT      ``u_sampler/u_output/entry[3].entry_data[17]``       326.5                V2
-FF      ``u_iou/s10_offset_top[68]``                         264.1                V2
+SS      ``u_iou/s06_corner_y[28]``                           439.1                V4
+TT      ``u_sampler/u_output/entry[2].entry_data[8]``        326.7                V4
+FF      ``u_iou/s07_x_sum[131]``                             265.2                V4
 ======  ===================================================  ===================  ===
 
 The worst port of each interface then reads as follows against the flat
@@ -283,15 +294,15 @@ sign-off slack, with 5 ps allowed.
 ========  ===================  ===================  =====
 Corner    Inputs (ps)          Outputs (ps)         Run
 ========  ===================  ===================  =====
-SS        -1.2 to +2.3         -0.0 to +3.1         V2
-TT        -1.2 to +1.5         -0.0 to +2.2         V2
-FF        -0.6 to +0.9         -0.0 to +1.0         V2
+SS        -1.3 to +2.3         -0.0 to +3.0         V4
+TT        -1.2 to +1.5         -0.0 to +2.1         V4
+FF        -0.6 to +1.0         -0.0 to +1.0         V4
 ========  ===================  ===================  =====
 
 - Counting from the same register closed every input, ``kept_tready``
   included, at every corner.
 - The bullets below and the ``box_tready`` split were measured on V1 and
-  not repeated on V2.
+  not repeated since.
 - With the load correction every output passes. The worst output of each
   interface reads 3.3 ps better than flat timing at SS, 2.3 ps at TT and
   1.2 ps at FF, and ``cfg_ack`` reads as flat. Before the correction
@@ -473,5 +484,5 @@ corner with a 10% derate. Paths into and out of the ten SRAMs are therefore
 estimates at SS and FF, and so are the block's internal slacks that rest on
 them. No port arc of the models passes through an SRAM, since every port has
 a register at the boundary. The SRAMs' power is only what their views and
-the limits state, 42.4 mW of the 61.9 mW (S2), so the supply currents and IR
+the limits state, 42.4 mW of the 62.0 mW (S4), so the supply currents and IR
 figures above are estimates as well.
