@@ -8,38 +8,33 @@ crops every kept box out of an eight-channel INT8 feature tile into 7 x 7 bins o
 closed at 1.0 GHz at SS (0.63 V, 100 C), with ten SRAM macros and about
 113,000 placed cells. The NPU places two instances, one per core.
 
-The design is **not signed off**. The third release run, `make signoff` from
-a clean clone at commit fd8a3d8 (`runs/release_1_2.rst`), found and fixed the
-cause of the setup miss of release 1.1 (the ECO stage's SRAM hold uncertainty
-replaced the clock's setup uncertainty at those pins), and a new stage swaps
-cells to a faster threshold-voltage flavour on the extracted, routed layout:
-sign-off's extraction of its layout read setup +10.6 ps at SS. Its first swap
-stage, though, left 54 nets open, and the corrected stage (commit 25883a7) was
-rerun in the same build. On the corrected layout a partial sign-off run
-(parasitics, slack, routing, LVS) passed all four: setup +10.6 ps at SS
-(func), hold +7.9 ps at FF, no open net; the slack row is taken off
-`signoff/pending`, which is now empty. The full sign-off (DRC, electrical,
-clocks, IR, power and the rest, with `--record`) of that layout was not run
-in the session, so the block is not signed off, and the figures below stay
-those of release 1.1 unless a row names the third run. Release 1.1 is the
-last release.
+The third release run's corrected layout passes the full sign-off
+(`signoff run`, SIGNOFF PASS, 29 checks, `runs/release_1_2.rst`): setup
++10.6 ps at SS at 1.0 GHz, hold +7.9 ps at FF, no DRC or LVS error, IR drop
+2.42%. That layout was built by `make signoff` from a clean clone at commit
+fd8a3d8, with the threshold-voltage stage rerun at commit 25883a7 in the same
+build, and the passing sign-off was not recorded from a clean checkout, so
+release 1.1 is still the last release. The port registers arrive up to
+47.5 ps from their mean, within the sign-off command's 50 ps and over the
+plan's 30 ps.
 
 ![Final layout, one colour a unit: IoU red, lane blue, requantizer light blue, crop FIFO dark blue, scheduler and grid green, macros grey](runs/layout.png)
 
 ## Targets and measured results
 
-Figures are from the second release run (commit 7a7262c, sign-off recorded
-at commit ae2ebc2, `runs/release_1_1.rst`, `runs/signoff.csv`) unless the row
-names another run.
+Figures are from the full sign-off of the third release run's corrected
+layout (clean clone at commit fd8a3d8, threshold-voltage stage rerun at
+commit 25883a7, sign-off with the configuration of commit cba9ac0, not
+recorded; `runs/release_1_2.rst`) unless the row names another run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz (func) | WNS >= 0 | +10.6 ps (third release run, corrected layout, partial sign-off run); release 1.1: -2.5 ps on 2 endpoints | `signoff` slack |
-| Setup in shift mode, 100 MHz | WNS >= 0 | +485.0 ps | `signoff` slack |
-| Hold at SS, TT and FF | >= 0 | +23.1, +16.4, +8.2 ps | `signoff` slack |
+| Setup at SS, 1.0 GHz (func) | WNS >= 0 | +10.6 ps (TT +109.2, FF +141.9) | `signoff` slack |
+| Setup in shift mode, 100 MHz | WNS >= 0 | +483.4 ps | `signoff` slack |
+| Hold at SS, TT and FF | >= 0 | +23.5, +17.0, +7.9 ps | `signoff` slack |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff` electrical |
-| Clock pin slew at TT | <= 60 ps | 42.1 ps, 0 of 9,767 pins over | `signoff` clocks |
-| Port registers to mean arrival | plan: <= 30 ps; limits file: <= 50 ps | 46.7 ps at SS: within the limit, over the plan's 30 ps (release run 42.6 ps, reported there as a pass in error) | `signoff` clocks |
+| Clock pin slew at TT | <= 60 ps | 39.9 ps, 0 of 9,767 pins over | `signoff` clocks |
+| Port registers to mean arrival | plan: <= 30 ps; sign-off command: <= 50 ps | 47.5 ps at SS, 37.3 ps at TT, 31.0 ps at FF: within the command's bound, over the plan's 30 ps (release 1.1: 46.7 ps at SS) | `signoff` clocks |
 | Routing, DRC, LVS | no marker, no error | pass | `signoff` |
 | Static IR drop | <= 3% a rail | 2.42% VDD (16.9 mV), 1.90% VSS (13.3 mV) | `signoff` ir |
 | Power on the workload | recorded | 62.0 mW at TT, of it 42.4 mW SRAM | `signoff` power |
@@ -48,7 +43,7 @@ names another run.
 | Suppression decision | <= 24 cycles, equal in RTL and netlist | 21 and 21 | `scripts/decision_latency.sh` |
 | SLVT share | <= 32% of cells | 1.7% | `scripts/vt_share.py` |
 | Register fanout after placement | <= 24 loads | 17 | `scripts/register_fanout.tcl` |
-| IoU stage slack spread | <= 150 ps after routing | 146.8 ps | `scripts/stage_spread.tcl` |
+| IoU stage slack spread | <= 150 ps after routing | 140.3 ps | `scripts/stage_spread.tcl` |
 | Scan shift through every chain | all 16 chains | 16 chains, 9,765 flops | `scripts/scan_shift_check.sh` |
 | Control outputs after reset | never unknown | known, `scan_out` 0000 | `scripts/reset_x_check.sh` |
 | Starting utilization, outline | 54%, 3:2 | 53.9%, 237.9 x 158.6 um | `scripts/check_floorplan.tcl` |
@@ -57,7 +52,7 @@ names another run.
 | Bench | every run passes | 16 of 16 items | `signoff` bench |
 | Coverage | 90% lines and branches | 95.8% lines, 91.9% branches | `signoff` coverage |
 | Mutants | 85% and 70% | 96.7% (29 of 30), 100% | `signoff` mutants |
-| Cells | limits file: 100,000 planned, 1.5 times at most | 91,488 synthesized (buffers and ties aside), 112,696 placed | `signoff` size |
+| Cells | limits file: 100,000 planned, 1.5 times at most | 91,488 synthesized (buffers and ties aside), 112,698 placed | `signoff` size |
 
 ## Release 1.1
 
@@ -83,8 +78,8 @@ the release from a clean checkout:
     make views-commit   # the views of this layout into views/
     signoff run signoff/shad_rroi.toml --only rebuilt --out build/signoff/rebuilt
 
-`signoff run signoff/shad_rroi.toml --release` is not run, since one item is
-pending. How the integration team places, powers, clocks and times the
+Release 1.1 had an item pending, so `signoff run signoff/shad_rroi.toml
+--release` was not run for it. How the integration team places, powers, clocks and times the
 block is in `doc/integration.rst`.
 
 ## Size
@@ -145,18 +140,18 @@ files into `views/`.
 
 ## Open
 
-- Full sign-off of the third release run's corrected layout (commit 25883a7):
-  only parasitics, slack, routing and LVS were run on it (all pass, setup
-  +10.6 ps at SS, hold +7.9 ps at FF); the other checks, the own checks, the
-  view check and the `--record` run were not (`runs/release_1_2.rst`).
-- Port registers arrive up to 46.7 ps from the mean `clk` arrival at SS: within
-  the limits file's 50 ps, over the plan's 30 ps (*Shad-RROI implementation
-  plan*, section "Power grid and clock tree"). Release 1.0 read 42.6 ps
-  and reported it as a pass in error. The late ones are the tile write-data
-  registers behind the `u_sampler/u_tile/write_clk` gate and the kept-list
-  output registers behind `u_nms/out_clk` (about 40 ps after the rest, read
-  on the second release run's layout by an own script); the clock stage's
-  balancing does not hold port registers to their own mean. Not fixed.
+- The passing sign-off of the corrected layout is not yet recorded from a
+  clean checkout (`make signoff` at a commit that holds the corrected stage),
+  and `signoff run --release` has not passed on such a run.
+- Port registers arrive up to 47.5 ps from the mean `clk` arrival at SS
+  (37.3 ps at TT, 31.0 ps at FF): within the sign-off command's 50 ps, over
+  the plan's 30 ps (*Shad-RROI implementation plan*, section "Power grid and
+  clock tree"). Release 1.0 read 42.6 ps and reported it as a pass in error.
+  The late ones are the tile write-data registers behind the
+  `u_sampler/u_tile/write_clk` gate (`write_data[21]` 47.5 ps after the mean
+  at SS) and the kept-list output registers behind `u_nms/out_clk`; the clock
+  stage's balancing does not hold port registers to their own mean. Not
+  fixed.
 - `tie_split.tcl` leaves a single-load tie cell at a folded inverter's place;
   the ECO stage moves such ties beside their load, and the cause is not fixed.
 - One mutant survives (the stage-1 offset limit compare in the IoU unit); the
