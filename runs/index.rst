@@ -187,3 +187,25 @@ area without the macros.
      - 112,698
      - 14,842
      - ``release_1_2.rst``
+   * - ``base``, ``eco`` and ``final`` (clean clone), fourth release run
+     - commit 4227caf (release 1.2)
+     - GDS, full sign-off recorded: SIGNOFF PASS, ``--release`` SIGNOFF PASS; the third run's corrected layout again (views equal)
+     - +10.6 (sign-off)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 markers
+     - 112,698
+     - 14,842
+     - ``release_1_2.rst``
+   * - ``base`` (scratch copy of the fourth run's tree stage), port skew trial
+     - commit 4227caf, trial balancing on global routes (not taken)
+     - global route
+     - -37.0 (SS, global routes)
+     - not read
+     - -14.2 (FF)
+     - not read
+     - not run
+     - not read
+     - not read
+     - ``port_skew_study.rst``

@@ -142,6 +142,65 @@ reference register differs (``u_decoder/centre_y[5]`` against
 
 The port registers stay over the plan's 30 ps at SS and TT.
 
+Clean-checkout run (fourth release run)
+---------------------------------------
+
+``make signoff NUM_CORES=8`` ran in a fresh clone of commit 4227caf with
+an empty build folder, as one command, from 17:00 to 21:13 (253 minutes).
+The clone held no ``../shared/lock``, so ``lock`` was not applicable. The
+stages took:
+
+============================================  ==============
+Stage                                         Finished
+============================================  ==============
+Synthesis, outline, floorplan                 17:07
+Placement and its timing repair               17:23
+Clock tree                                    17:34
+Global route                                  17:53
+Detailed route (0 violations)                 19:03
+ECO stage (extraction, repair, reroute)       20:08
+Threshold-voltage stage (20 swaps)            20:12
+Fill, final report, GDS                       20:19
+Sign-off extraction and views                 20:46
+Full sign-off (``--record``), own checks      21:13
+============================================  ==============
+
+The ECO and threshold-voltage stages logged the same figures as the third
+run::
+
+    [INFO FLW-0980] Slew violations 2, capacitance violations 0, worst setup 4.1 ps, worst hold -28.9 ps.
+    [INFO FLW-0980] Slew violations 2, capacitance violations 0, worst setup 10.3 ps, worst hold 10.0 ps.
+    [INFO FLW-0982] 1139 cells added or resized, 2238 nets to route again.
+    [INFO FLW-0971] Before the swap: worst setup 4.5 ps, worst hold 8.3 ps, slew violations 0, capacitance violations 0.
+    [INFO FLW-0974] 20 cells swapped to a faster threshold-voltage flavour of the same outline and pins.
+    [INFO FLW-0971] Final layout: worst setup 10.6 ps, worst hold 8.3 ps, slew violations 0, capacitance violations 0.
+
+The views that ``make views`` built equal the committed ``views/`` byte for
+byte (the abstract and the three Liberty files), and the recorded sign-off
+gave the corrected layout's figures in the table above to the last digit,
+so this run rebuilt the third run's corrected layout from committed files::
+
+    SIGNOFF PASS shad_rroi: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    PASS scan_shift
+    PASS reset_x
+    PASS decision_latency
+    vt_share: PASS
+    register_fanout: PASS
+    stage_spread: PASS
+    check_views: PASS
+
+The record went to ``runs/signoff.csv`` (setup +10.6 ps, hold +7.9 ps,
+61.97 mW, 14,842 um2 of cells). The own checks read this run's own
+extraction: 16 chains with 9,765 flops shift, ``scan_out`` 0000 after reset,
+decision latency 21 in RTL and netlist, SLVT 1.7%, register fanout 17,
+IoU stage spread 140.3 ps. ``make views-check`` put every interface within
+3.0 ps of flat timing. ``signoff run signoff/shad_rroi.toml --release -j 8
+--out build/signoff/release`` on the same build, from 20:46 to 21:15::
+
+    SIGNOFF PASS shad_rroi: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Its report carries ``release`` true. This run is release 1.2.
+
 Not done
 --------
 
@@ -157,8 +216,12 @@ Not done
   rebuilt views, the own checks and ``make views-check`` were not run on
   that layout in that session (they ran in the next, above), and nothing
   was recorded in ``runs/signoff.csv``.
-- No clean-clone run at commit 25883a7 was made; the layout above comes from
-  the clean run at fd8a3d8 with the stage rerun.
-- Port registers: 47.5 ps from the mean at SS on the corrected layout (46.7
-  ps in the second release run), over the plan's 30 ps; the late ones are
-  behind the ``write_clk`` and ``out_clk`` gates. Not fixed.
+- The third run itself came from a clean clone at fd8a3d8 with the stage
+  rerun; the fourth run, from a clean clone at 4227caf, which holds the
+  corrected stage, rebuilt the same layout.
+- Port registers: 47.5 ps from the mean at SS on the corrected layout and in
+  the fourth run (46.7 ps in the second release run), over the plan's 30 ps;
+  the late ones are behind the ``write_clk`` and ``out_clk`` gates. The cause
+  of the ``write_clk`` offset is traced in *Port register skew at the clock
+  and global-route stages*. Not fixed.
+- No metal density fill and no ATPG were run in any of the runs.
