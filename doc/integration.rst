@@ -5,10 +5,10 @@ Shad-RROI is one flat ASAP7 hard macro with the top cell ``shad_rroi``. It
 holds ten SRAM macros and is closed at 1.0 GHz at SS (0.63 V, 100 C). The NPU
 places two instances, one per core. These notes give what the top needs to
 place, power, clock, time and test the block, and the views that carry it.
-Release 1.1's setup miss (2.5 ps at SS inside the block, into an address pin
-of ``u_kept/ram[0]``, touching no port) is closed in the third release run's
-corrected layout (L4), whose full sign-off passed (S4, setup +10.6 ps at SS).
-The figures below are those of the runs that they name. The port registers
+The block is signed off as release 1.2 (L5, S5): ``make signoff`` from a
+clean checkout gave SIGNOFF PASS with setup +10.6 ps at SS, and
+``--release`` passed. The figures below are those of the runs that they
+name. The port registers
 arrive up to 47.5 ps from the mean at SS, within the sign-off command's 50 ps
 and over the plan's 30 ps; see "Clocks".
 
@@ -16,8 +16,10 @@ Runs
 ----
 
 Every table names the run its figures come from. The committed views are
-those of the third release run's corrected layout (V4). Figures of L4, S4 and
-V4 replace older ones where they were read again; the rest keep the run that
+those of the third release run's corrected layout (V4), which the release
+run rebuilt byte for byte (V5). L5 is the same layout as L4, and every figure
+below that names S4 or V4 was read again in S5 or V5 and is unchanged.
+Figures of L4, S4 and V4 replace older ones where they were read again; the rest keep the run that
 they name (L2, S2 and V2 are the release 1.0 layout, L3, S3 and V3 that of
 release 1.1).
 
@@ -46,6 +48,13 @@ L4     The third release run's corrected layout (*Third release run: the SRAM
 S4     The full sign-off run on L4 (SIGNOFF PASS, not recorded)
 V4     ``make views`` on L4 with the extraction of its parasitics check, and
        ``make views-check`` against S4 (every interface within 3.0 ps)
+L5     Release 1.2: the fourth release run, ``make signoff`` from a clean
+       clone at commit 4227caf, which rebuilt L4
+S5     The full sign-off run on L5 (SIGNOFF PASS, recorded in
+       ``runs/signoff.csv``), and ``--release`` on the same build (SIGNOFF
+       PASS)
+V5     ``make views`` on L5, equal to V4 byte for byte, and ``make
+       views-check`` against S5 (every interface within 3.0 ps)
 =====  ========================================================================
 
 Outline and placement

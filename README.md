@@ -8,24 +8,23 @@ crops every kept box out of an eight-channel INT8 feature tile into 7 x 7 bins o
 closed at 1.0 GHz at SS (0.63 V, 100 C), with ten SRAM macros and about
 113,000 placed cells. The NPU places two instances, one per core.
 
-The third release run's corrected layout passes the full sign-off
-(`signoff run`, SIGNOFF PASS, 29 checks, `runs/release_1_2.rst`): setup
-+10.6 ps at SS at 1.0 GHz, hold +7.9 ps at FF, no DRC or LVS error, IR drop
-2.42%. That layout was built by `make signoff` from a clean clone at commit
-fd8a3d8, with the threshold-voltage stage rerun at commit 25883a7 in the same
-build, and the passing sign-off was not recorded from a clean checkout, so
-release 1.1 is still the last release. The port registers arrive up to
-47.5 ps from their mean, within the sign-off command's 50 ps and over the
-plan's 30 ps.
+Release 1.2 is signed off. `make signoff` from a clean clone at commit
+4227caf, with an empty build folder, gave SIGNOFF PASS in one command
+(the fourth release run, 253 minutes on 8 threads, recorded in
+`runs/signoff.csv`), every project script passed, and `signoff run
+signoff/shad_rroi.toml --release` passed on the same build
+(`runs/release_1_2.rst`). Setup is +10.6 ps at SS at 1.0 GHz, hold +7.9 ps
+at FF, with no DRC or LVS error and 2.42% IR drop. The port registers arrive
+up to 47.5 ps from their mean, within the sign-off command's 50 ps and over
+the plan's 30 ps, which stays open.
 
 ![Final layout, one colour a unit: IoU red, lane blue, requantizer light blue, crop FIFO dark blue, scheduler and grid green, macros grey](runs/layout.png)
 
 ## Targets and measured results
 
-Figures are from the full sign-off of the third release run's corrected
-layout (clean clone at commit fd8a3d8, threshold-voltage stage rerun at
-commit 25883a7, sign-off with the configuration of commit cba9ac0, not
-recorded; `runs/release_1_2.rst`) unless the row names another run.
+Figures are from the fourth release run, `make signoff` from a clean clone
+at commit 4227caf with its recorded sign-off (`runs/release_1_2.rst`,
+`runs/signoff.csv`), unless the row names another run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -54,33 +53,33 @@ recorded; `runs/release_1_2.rst`) unless the row names another run.
 | Mutants | 85% and 70% | 96.7% (29 of 30), 100% | `signoff` mutants |
 | Cells | limits file: 100,000 planned, 1.5 times at most | 91,488 synthesized (buffers and ties aside), 112,698 placed | `signoff` size |
 
-## Release 1.1
+## Release 1.2
 
-Version 1.1 is the commit that holds this README. Its layout is that of the
-second release run at commit 7a7262c (`runs/release_1_1.rst`); the commits
-after it add the rebuilt views, the pending list, the run's records and
-documents, and change no flow input. Against release 1.0 (commit 83e6b84,
-`runs/release.rst`) it closes the clock pin slew (a register on a trunk net
-of the `clk` tree gets its own leaf buffer) and the `crop_tready` setup miss
-(the ECO stage's hold repair keeps 40 ps of setup). The block is not signed
-off, and the open list below goes with it.
+Version 1.2 is commit 4227caf, from which the fourth release run rebuilt
+the block in a clean clone and signed it off (`runs/release_1_2.rst`). The
+commits after it add that run's record (`runs/signoff.csv`), its run
+records and documents, and change no flow input. Against release 1.1
+(commit 7a7262c, `runs/release_1_1.rst`) it closes the setup miss into the
+kept-list SRAM address pins (the ECO stage's hold repair now sees `clk`'s
+setup uncertainty at the SRAM clock pins) and adds a threshold-voltage stage
+after the ECO, which left +10.6 ps at SS. Nothing is pending, so
+`signoff run signoff/shad_rroi.toml --release` was run and passed
+(29 checks).
 
 The hand-off views are built by `make views` into `build/views` from the
 final layout and the sign-off run's extraction: the GDS, the LEF abstract,
 Liberty models at SS, TT and FF (each written in a session of its own), the
 final netlist with and without supply pins, SPEF for each corner and the SDC
-of each mode. The LEF and the three Liberty files are committed in `views/`
-(since commit 25883a7, those of the third release run's corrected layout),
-and sign-off's `rebuilt` check holds them equal to a fresh build. To rebuild
-the release from a clean checkout:
+of each mode. The LEF and the three Liberty files are committed in `views/`,
+and sign-off's `rebuilt` check holds them equal to a fresh build. In the
+release run the built views equalled the committed ones byte for byte. To
+rebuild the release from a clean checkout:
 
-    make signoff        # about 4 hours on 8 threads (246 minutes in the second release run)
-    make views-commit   # the views of this layout into views/
-    signoff run signoff/shad_rroi.toml --only rebuilt --out build/signoff/rebuilt
+    make signoff        # about 4 hours on 8 threads (253 minutes in the release run)
+    signoff run signoff/shad_rroi.toml --release --out build/signoff/release
 
-Release 1.1 had an item pending, so `signoff run signoff/shad_rroi.toml
---release` was not run for it. How the integration team places, powers, clocks and times the
-block is in `doc/integration.rst`.
+How the integration team places, powers, clocks and times the block is in
+`doc/integration.rst`.
 
 ## Size
 
@@ -105,7 +104,8 @@ are in *Shad-RROI implementation plan*, section "Size". The limits file's
   and test the block, and the hand-off views.
 - `runs/`: the run table (`runs/index.rst`) and the records of runs that
   decided something; `runs/closure.rst` is the closure record, `runs/release.rst` that of
-  release 1.0 and `runs/release_1_1.rst` that of release 1.1.
+  release 1.0, `runs/release_1_1.rst` that of release 1.1 and
+  `runs/release_1_2.rst` that of release 1.2.
 
 ## Building and checking
 
@@ -140,22 +140,28 @@ files into `views/`.
 
 ## Open
 
-- The passing sign-off of the corrected layout is not yet recorded from a
-  clean checkout (`make signoff` at a commit that holds the corrected stage),
-  and `signoff run --release` has not passed on such a run.
+These do not stop sign-off and go with release 1.2.
+
 - Port registers arrive up to 47.5 ps from the mean `clk` arrival at SS
   (37.3 ps at TT, 31.0 ps at FF): within the sign-off command's 50 ps, over
   the plan's 30 ps (*Shad-RROI implementation plan*, section "Power grid and
   clock tree"). Release 1.0 read 42.6 ps and reported it as a pass in error.
   The late ones are the tile write-data registers behind the
   `u_sampler/u_tile/write_clk` gate (`write_data[21]` 47.5 ps after the mean
-  at SS) and the kept-list output registers behind `u_nms/out_clk`; the clock
-  stage's balancing does not hold port registers to their own mean. Not
+  at SS) and the kept-list output registers behind `u_nms/out_clk`. The
+  write-data offset arises in routing, where the gate's clock feed goes round
+  the west SRAM column, and a trial that balanced port groups on a global
+  route did not hold at the route stage (`runs/port_skew_study.rst`). Not
   fixed.
+- The clock stage's balancing puts the buffers that one pass adds to a group
+  side by side, so 1,006 of its 1,424 buffers drive nothing and serve only as
+  load (`runs/port_skew_study.rst`). They cost area and clock power and are
+  not removed.
 - `tie_split.tcl` leaves a single-load tie cell at a folded inverter's place;
   the ECO stage moves such ties beside their load, and the cause is not fixed.
 - One mutant survives (the stage-1 offset limit compare in the IoU unit); the
   mutant bars are met.
 - SRAM timing and power rest on the macros' typical-only views and are
   estimates.
-- No metal density fill was run, and no ATPG patterns were generated.
+- No metal density fill was run, so the GDS has none, and no ATPG patterns
+  were generated.
