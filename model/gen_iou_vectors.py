@@ -4,7 +4,7 @@ import pathlib
 import numpy as np
 
 from gen_cases import DIRECTED_PAIRS
-from iou import iou_decide, make_box, pack_box, random_box, jitter_box
+from iou import COORD_FRAC, iou_decide, iou_trace, make_box, pack_box, random_box, jitter_box
 
 THRESHOLDS = (0, 1, 128, 255)
 PX = 16  # Q.4 pixel
@@ -71,6 +71,40 @@ def corner_cases():
     return pairs
 
 
+def zero_size_pairs(seed=20):
+    """Candidates of zero width or height whose folded outline leaves a sliver of area.
+
+    The search draws long and short segments near a kept box and takes, for
+    zero width and zero height, with and without the quarter-turn swap, one
+    pair whose sliver is large enough to suppress at threshold 1 and two whose
+    sliver suppresses at threshold 0 only. The two pairs of a top-level frame
+    that showed the fault come first. Each pair is used at thresholds 0 and 1.
+    """
+    pairs = [
+        (make_box(382, 87, 0, 498, 197), make_box(423, 77, 199, 191, 60)),
+        (make_box(525, 1773, 7475, 0, 148), make_box(996, -95, 389, 144, 142)),
+    ]
+    wanted = {(zero_width, swap, strong): 1 if strong else 2
+              for zero_width in (True, False) for swap in (0, 1) for strong in (True, False)}
+    rng = np.random.default_rng(seed)
+    while any(wanted.values()):
+        kept = make_box(int(rng.integers(-1000, 1000)), int(rng.integers(-1000, 1000)),
+                        int(rng.integers(16, 800)), int(rng.integers(16, 800)), int(rng.integers(0, 256)))
+        zero_width = bool(rng.random() < 0.5)
+        length = int(rng.integers(16, 0x2000))
+        cand = make_box(kept["cx"] + int(rng.integers(-400, 401)), kept["cy"] + int(rng.integers(-400, 401)),
+                        0 if zero_width else length, length if zero_width else 0, int(rng.integers(0, 256)))
+        trace = iou_trace(cand, kept, 1)
+        sliver = trace["double_area"] >> (2 * COORD_FRAC - 3)
+        if sliver <= 0:
+            continue
+        key = (zero_width, trace["swap"], 256 * sliver > trace["area_sum"] - sliver)
+        if wanted[key]:
+            wanted[key] -= 1
+            pairs.append((cand, kept))
+    return pairs
+
+
 def random_pairs(rng, count):
     pairs = []
     for i in range(count):
@@ -128,6 +162,9 @@ def main():
         vectors.append((cand, kept, threshold))
     for _, threshold, (kept, cand) in DIRECTED_PAIRS:
         vectors.append((make_box(*cand), make_box(*kept), threshold))
+    for cand, kept in zero_size_pairs():
+        for threshold in (0, 1):
+            vectors.append((cand, kept, threshold))
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

@@ -274,10 +274,14 @@ def iou_trace(cand, kept, threshold):
     vertical_sum = wrap(vertical_sum, VERTICAL_BITS)
     edge_terms = [(c["a"][0] + c["b"][0]) * (c["b"][1] - c["a"][1]) for c in y_clip]
     double_area = sum(edge_terms) + ((kept["w"] & 0x1FFF) * vertical_sum << (COORD_FRAC - 4))
-    intersection = max(0, double_area >> (2 * COORD_FRAC - 3))
+    # A candidate of zero width or height folds onto one segment, which the
+    # two lanes along it clip with different table rounding, so the sliver
+    # they leave is cleared.
+    zero_size = width == 0 or height == 0
+    intersection = 0 if zero_size else max(0, double_area >> (2 * COORD_FRAC - 3))
     union = area_sum - intersection
     margin = 256 * intersection - threshold * union
-    t.update(vertical_sum=vertical_sum, edge_terms=edge_terms, double_area=double_area,
+    t.update(vertical_sum=vertical_sum, edge_terms=edge_terms, double_area=double_area, zero_size=zero_size,
              intersection=intersection, union=union, margin=margin, suppress=margin > 0)
     return t
 

@@ -164,6 +164,7 @@ module iou_unit (
   logic [7:0]  s02_threshold;
   logic [12:0] s02_kept_width;
   logic [12:0] s02_kept_height;
+  logic        s02_zero_size;
 
   always_ff @(posedge stage_clk[2]) begin
     s02_tangent <= tangent;
@@ -174,6 +175,7 @@ module iou_unit (
     s02_threshold <= s01_threshold;
     s02_kept_width <= s01_kept_width;
     s02_kept_height <= s01_kept_height;
+    s02_zero_size <= (s01_width == 13'd0) || (s01_height == 13'd0);
   end
 
   // STAGES 2 AND 3: ROTATION PRODUCTS
@@ -437,6 +439,7 @@ module iou_unit (
   logic [7:0]  s06_threshold;
   logic [12:0] s06_kept_width;
   logic [12:0] s06_kept_height;
+  logic        s06_zero_size;
 
   always_ff @(posedge stage_clk[6]) begin
     s06_tangent <= s02_tangent;
@@ -447,6 +450,7 @@ module iou_unit (
     s06_threshold <= s02_threshold;
     s06_kept_width <= s02_kept_width;
     s06_kept_height <= s02_kept_height;
+    s06_zero_size <= s02_zero_size;
   end
 
   // STAGES 7 TO 9: X SLAB CROSSINGS
@@ -616,12 +620,14 @@ module iou_unit (
   logic [7:0]  s10_threshold;
   logic [12:0] s10_kept_width;
   logic [12:0] s10_kept_height;
+  logic        s10_zero_size;
 
   always_ff @(posedge stage_clk[10]) begin
     s10_area_sum <= s06_area_sum;
     s10_threshold <= s06_threshold;
     s10_kept_width <= s06_kept_width;
     s10_kept_height <= s06_kept_height;
+    s10_zero_size <= s06_zero_size;
   end
 
   // STAGES 11 TO 13: Y SLAB CROSSINGS
@@ -793,10 +799,12 @@ module iou_unit (
 
   logic [28:0] s14_area_sum;
   logic [7:0]  s14_threshold;
+  logic        s14_zero_size;
 
   always_ff @(posedge stage_clk[14]) begin
     s14_area_sum <= s10_area_sum;
     s14_threshold <= s10_threshold;
+    s14_zero_size <= s10_zero_size;
   end
 
   // STAGES 15 TO 17: AREA PRODUCTS
@@ -904,9 +912,12 @@ module iou_unit (
 
   assign double_area = double_area_sum + double_area_carry;
 
-  // Rounding can leave a sliver of negative area, which counts as none.
+  // Rounding can leave a sliver of negative area, which counts as none. A
+  // candidate of zero width or height folds onto one segment, and the table
+  // rounding of its two copies leaves a sliver of positive area, so it is
+  // cleared as well.
   always_ff @(posedge stage_clk[18]) begin
-    s18_intersection <= double_area[AREA_TREE-1] ? '0 : double_area[AREA_SHIFT +: INTERSECTION_BITS];
+    s18_intersection <= (double_area[AREA_TREE-1] || s14_zero_size) ? '0 : double_area[AREA_SHIFT +: INTERSECTION_BITS];
     s18_area_sum <= s14_area_sum;
     s18_threshold <= s14_threshold;
   end
