@@ -369,7 +369,7 @@ Pin            Clock        Active  Minimum low             At the pin
 ``rst_n``      ``clk``      low     4 ``clk`` cycles        asynchronous, two-flop
                                                             synchronizer in ``clk``
 ``cfg_rst_n``  ``cfg_clk``  low     4 ``cfg_clk`` cycles    asynchronous, two-flop
-                                                            synchronizers in both clocks
+                                    and 4 ``clk`` cycles    synchronizers in both clocks
 =============  ===========  ======  ======================  ==============================
 
 Both clocks must run during either reset. The block gives the reset pins no

@@ -51,6 +51,8 @@ Port                    Dir   Width  Use
 ``scan_out``            out   16     scan chain outputs, 0 while ``scan_en`` is 0
 ======================  ====  =====  =====================================================
 
+Either clock may run below its rated frequency, in any ratio to the other.
+
 Frame sequence
 --------------
 
@@ -62,18 +64,22 @@ A frame has two phases.
   suppresses is appended to the kept list and sent on the kept-box output. The
   list holds at most 128 boxes. Once it is full, the remaining candidates of
   the frame are accepted and dropped without a comparison.
-- Cropping. After the last decision of the frame the kept-box output sends its
-  end record, and then the block runs one crop pass for each channel group
-  (the frame's group count). Each pass waits for a complete feature tile,
-  replays the kept list in list order, sends 49 bins for every kept box, and
-  frees the tile when it has read its last sample.
+- Cropping. After the frame's last decision the kept-box output sends its end
+  record, and the block runs one crop pass for each channel group. The passes
+  start when the end record is queued. Neither output waits for the other.
+  Each pass waits for a complete feature tile, replays the kept list in list
+  order, sends 49 bins for every kept box, and frees the tile when it has read
+  its last sample.
+
+A frame ends when its end record and its last crop beat have both been sent. A
+frame that sends no crop beat ends once its end record has been sent and its
+passes have freed their tiles.
 
 The frame's threshold, group count and gain are copied from their registers when
 the frame's first box beat is accepted, so a register write takes effect from
 the next frame. ``box_tready`` is low from the acceptance of a frame's last beat
-until both the frame's end record and its last crop beat have been sent. The
-next frame therefore never shares the kept list or the frame registers with the
-previous one.
+until the frame ends. The next frame therefore never shares the kept list or
+the frame registers with the previous one.
 
 The order of decisions, appends and crops is fixed by these rules, and no
 output depends on how the block schedules its internal pipelines.
@@ -190,13 +196,16 @@ The register port is a four-phase handshake on ``cfg_clk``:
 3. The requester lowers ``cfg_req``, and the block lowers ``cfg_ack``.
 4. A new request may start once ``cfg_ack`` is low.
 
-An access takes about five ``cfg_clk`` cycles (24.5 ns in the bench) from request to acknowledge,
-because the request and the acknowledge each pass a two-flop synchronizer.
+``cfg_ack`` rises at most five ``cfg_clk`` cycles plus three ``clk`` cycles after
+``cfg_req`` rises, outside resets (28 ns at the rated clocks). ``cfg_clk`` may
+stop outside a reset. The core does not need it, and an access in progress
+completes when it runs again.
 
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Unmapped addresses read 0 and
+Addresses are byte addresses of 32-bit registers. Every byte address not in the
+table, unaligned ones included, is unmapped. Unmapped addresses read 0 and
 ignore writes. Writes to read-only registers are ignored. Bits not listed read 0.
 
 =======  ===========  ====  ==========  =================================================
@@ -204,7 +213,7 @@ Address  Name         Type  Reset       Fields
 =======  ===========  ====  ==========  =================================================
 0x00     CTRL         RW    0x00000000  [0] RUN: enables ``box_tready`` and ``feat_tready``
 0x04     STATUS       RO    0x00000000  [0] frame busy, [1] crop phase, [2] tile complete,
-                                        [15:8] kept count of the current or last frame
+                                        [15:8] kept count
 0x08     THRESHOLD    RW    0x00000080  [7:0] IoU threshold ``T``, Q0.8
 0x0C     GROUPS       RW    0x00000001  [7:0] channel groups a frame (0 to 255)
 0x10     GAIN         RW    0x00000100  [15:0] requantizer gain, unsigned Q8.8
@@ -213,10 +222,20 @@ Address  Name         Type  Reset       Fields
 0x3C     ID           RO    0x53520100  block identifier
 =======  ===========  ====  ==========  =================================================
 
-A frame is busy from the acceptance of its first box beat until its last crop
-beat and its end record have been sent, which is also when FRAMES counts it.
 Clearing RUN stops the acceptance of new beats on both inputs from the next cycle,
-and work in progress still finishes.
+and work in progress still finishes. A tile load that clearing RUN interrupts
+keeps its beats and goes on when RUN is set again.
+
+The STATUS fields are:
+
+- [0] frame busy: set from the acceptance of a frame's first box beat until the
+  frame ends (see "Frame sequence"), which is also when FRAMES counts it.
+- [1] crop phase: set from when the frame's end record is queued until the frame
+  ends, with any group count.
+- [2] tile complete: set from a tile's 2,048th beat until its pass frees it.
+- [15:8] kept count: boxes appended to the list so far in the current frame
+  (their records may still wait at the kept-box output), between frames the
+  last frame's count, and 0 after a core reset.
 
 Resets
 ------
@@ -232,24 +251,27 @@ a two-flop synchronizer and one more register in each unit. Counting rising
 edges of ``clk`` from the first one at which ``rst_n`` is sampled low, the
 readies and valids of the four stream interfaces are low from the third edge on,
 and the units' state is cleared at the fourth. A beat accepted before the readies
-fall is lost. After ``rst_n`` rises, the units leave reset at the fourth edge
-after the first that samples it high, with RUN at 0.
+fall is lost. After ``rst_n`` rises, the units work from the fourth ``clk`` edge
+on, counting the first edge that samples it high as the first, with RUN at 0.
 
 ``cfg_rst_n`` clears the register port's own logic and the core-side half of the
 handshake (its request synchronizer and acknowledge register), which it reaches
 through its own synchronizer into ``clk``. It does not change any core register.
-An access that is in progress when ``cfg_rst_n`` falls may or may not have taken
-effect, and must be repeated. While the core-side copy of ``cfg_rst_n`` is low
-the core serves no request.
+After ``cfg_rst_n`` rises, the register port works from the fourth ``cfg_clk``
+edge on, counted the same way. An access that is in progress when ``cfg_rst_n``
+falls may or may not have taken effect. While the core-side copy of
+``cfg_rst_n`` is low the core serves no request. A request that stays high
+through the reset is served once after it.
 
 During a core reset the acknowledge can fall but never rise. A request held
 across a core reset is therefore served exactly once, after the reset ends, and
 an access that was already acknowledged is not repeated.
 
 Both pins are asynchronous. ``rst_n`` must stay low for at least 4 cycles of
-``clk``, and ``cfg_rst_n`` for at least 4 cycles of ``cfg_clk``, with both clocks
-running. These lengths let every synchronizer sample the pin low at least twice,
-and one reset cycle clears every pipeline and handshake of the domain.
+``clk``, and ``cfg_rst_n`` for at least 4 cycles of ``cfg_clk`` and 4 of ``clk``,
+with both clocks running. These lengths let every synchronizer sample the pin
+low at least twice, and one reset cycle clears every pipeline and handshake of
+the domain.
 
 Scan
 ----
@@ -283,5 +305,6 @@ Tile write during a crop pass              impossible, the tile is single-buffer
                                            and ``feat_tready`` is low
 Next frame's first beat during cropping    held off by ``box_tready``
 ``rst_n`` during a register access         see "Resets"; served once after the reset
-``cfg_rst_n`` during a register access     the access may or may not take effect
+``cfg_rst_n`` during a register access     see "Resets"; served once after the
+                                           reset if the request stays high
 =========================================  ============================================

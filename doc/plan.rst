@@ -45,20 +45,19 @@ Operation
 
 A frame runs in two phases, suppression and cropping, as *Shad-RROI interface*
 describes. We keep the phases apart in time. The box input closes from a frame's
-last beat until its last crop beat has left, so the kept list, the SRAM read
-ports and the frame registers have one user at a time. The first tile of a frame
-can still be written during suppression, because the tile buffer has its own
-state.
+last beat until the frame ends, so the kept list, the SRAM read ports and the
+frame registers have one user at a time. The first tile of a frame can still be
+written during suppression, because the tile buffer has its own state.
 
 The sustained rate is read as that of a crop pass over a loaded tile, since a
 tile load (2,048 beats) cannot scale with the lane count. The workload run
-measures the cycles from the frame's end record to the last beat of the first
-pass, divided by the kept count (``crop_cycles``), and the same over all eight
-passes with the tile loads included (``frame_crop_cycles``). A pass needs 196
-samples a box, so two lanes take at least 98 cycles a crop. We aim the pass at
-112 cycles or less, which leaves 14 cycles a box for bank collisions and box
-changes. Seven tile loads of 2,048 cycles over 1,024 crops add 14 cycles a crop,
-so the frame figure then stays within 128 as well.
+measures the cycles from the edge that sends the frame's end record to the last
+beat of the first pass, divided by the kept count (``crop_cycles``), and the
+same over all eight passes with the tile loads included (``frame_crop_cycles``).
+A pass needs 196 samples a box, so two lanes take at least 98 cycles a crop. We
+aim the pass at 112 cycles or less, which leaves 14 cycles a box for bank
+collisions and box changes. Seven tile loads of 2,048 cycles over 1,024 crops
+add 14 cycles a crop, so the frame figure then stays within 128 as well.
 
 Units
 -----
@@ -197,8 +196,8 @@ The minimum reset length follows from the synchronizer. A pin held low for two
 periods is sampled low by at least one edge, and one cycle of synchronous reset
 clears every pipeline valid, pointer and handshake of the domain. We specify
 four periods of the pin's own clock to leave margin for the asynchronous
-sampling. The core copy of ``cfg_rst_n`` is sampled by ``clk``, which is five
-times faster, so four ``cfg_clk`` periods cover twenty ``clk`` edges.
+sampling. The core copy of ``cfg_rst_n`` is sampled by ``clk``, so ``cfg_rst_n``
+must also last four ``clk`` periods, whatever the ratio of the clocks.
 
 Timing budgets
 --------------

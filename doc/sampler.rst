@@ -160,11 +160,12 @@ Lanes  Target 256/L     Unit case, model      Unit, RTL
 4      64               77.50                 77.50
 =====  ===============  ====================  ==========
 
-Two lanes meet the aim of 112 with 6 cycles to spare. Three lanes meet the
-scaled target by a narrow margin only, and four lanes miss it, because the
-window of two bins holds eight samples and the bank conflicts among four
-grants rise quickly. The per-pass overhead (setup of the first box and the
-pipeline drain) is under 0.4 cycles a crop.
+The figures are those of one workload. At four lanes, other random workloads of
+this kind come within 5% of the figure. Two lanes meet the aim of 112 with 6
+cycles to spare. Three lanes meet the scaled target by a narrow margin only,
+and four lanes miss it, because the window of two bins holds eight samples and
+the bank conflicts among four grants rise quickly. The per-pass overhead (setup
+of the first box and the pipeline drain) is under 0.4 cycles a crop.
 
 Output FIFO depth
 ^^^^^^^^^^^^^^^^^
