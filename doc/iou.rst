@@ -106,7 +106,8 @@ segments and the runs along the x lines where a corner lies beyond ``+-W/2``::
   suppress = 256 I - T U > 0
 
 ``side`` is -1, 0 or +1. ``I`` is floored, and a slightly negative ``2A`` from
-rounding counts as zero.
+rounding counts as zero. ``I`` is also zero when the candidate has zero width
+or height (see "Parallel edges and saturation").
 
 Formats
 ~~~~~~~
@@ -176,9 +177,16 @@ Parallel edges and saturation
   cross may wrap, and their crossings are never selected.
 - ``V`` is wrapped to 19 bits. A convex outline runs at most the kept height
   along each x line, so ``|V| <= 2 H`` (262112 in Q.8), which fits.
-- A zero width or height gives zero intersection, and so do boxes that only
-  touch, whose clamped outline collapses onto a line. A point on the low line
-  counts as inside and a point on the high line as outside.
+- A zero width or height gives zero intersection. For the kept box the slab
+  has no inside, so the clamped outline collapses onto a line. A candidate of
+  zero width or height is a segment that two lanes run along in opposite
+  directions, each with its crossings taken from its own start corner, so
+  their clipped copies differ by the table rounding and leave a sliver of up
+  to about 15 Q.4 units. Stage 2 therefore flags such a candidate
+  (``s02_zero_size``, before the swap), and stage 18 clears its ``I``.
+- Boxes that only touch give zero intersection, because their clamped outline
+  collapses onto a line. A point on the low line counts as inside and a point
+  on the high line as outside.
 
 Pipeline as built
 -----------------
@@ -219,7 +227,7 @@ that drives an output port directly is renamed after the port in synthesis.
 
 A stage register may be read by the four stages after it, because the next
 pair cannot reach that stage earlier. Fields that live for the whole pair
-(area sum, threshold, kept size, table entries) are therefore copied only at
+(area sum, threshold, kept size, zero-size flag, table entries) are therefore copied only at
 stages 2, 6, 10, 14 and 18.
 
 ===== ============================================================ ==================
@@ -227,8 +235,8 @@ Cycle Work                                                         Registers
 ===== ============================================================ ==================
 0     pair accepted, SRAM read                                     ``stage_valid``
 1     offsets and limit flags, angle difference, rotation operands ``s01_*``
-2     tables, swap, area sum, saturation, products ``dx cos``,     ``s02_*``
-      ``dy sin``, ``-dx sin``, ``dy cos``
+2     tables, swap, area sum, zero-size flag, saturation,          ``s02_*``
+      products ``dx cos``, ``dy sin``, ``-dx sin``, ``dy cos``
 3     products ``w cos``, ``w sin``, ``h sin``, ``h cos``          ``s03_*``
       (limit flags clear), centre adds
 4     half-extent adds                                             ``s04_half``
@@ -245,7 +253,7 @@ Cycle Work                                                         Registers
 15    area tree, ``W V``                                           ``s15_area_*``
 16    area tree, lanes 0 and 1                                     ``s16_area_*``
 17    area tree, lanes 2 and 3, first two passes to two rows       ``s17_*``
-18    ``2A`` adds, ``I``                                           ``s18_*``
+18    ``2A`` adds, ``I`` (zero for a zero-size candidate)          ``s18_*``
 19    ``U``                                                        ``s19_union``
 20    margin tree ``256 I - T U - 1``, low 8 bits added            ``s20_margin_*``
 21    sign of the upper 32 bits, decision                          ``s21_keep``
@@ -289,10 +297,15 @@ generates from the model. The bench checks ``s18_intersection`` and
 ``s19_union`` against the model, and the decision and tag exactly 22 cycles
 after issue. It fails on a decision at any other time or during reset.
 
-- 20,643 pairs: 1,410 corner cases, each at thresholds 0, 1, 128 and 255,
+- 20,671 pairs: 1,410 corner cases, each at thresholds 0, 1, 128 and 255,
   12,000 random tile pairs (a third of them near duplicates), 3,000 pairs
-  over the full field ranges (centres anywhere, sizes up to 0x1FFF) and the
-  three directed pairs of the top bench's ``mixed`` case.
+  over the full field ranges (centres anywhere, sizes up to 0x1FFF), the
+  three directed pairs of the top bench's ``mixed`` case and 14 zero-size
+  candidate pairs, each at thresholds 0 and 1.
+- The zero-size pairs are those whose folded outline leaves a sliver before
+  stage 18 clears it: two from top-level frames and twelve from a seeded
+  search (zero width and zero height, with and without the swap, one whose
+  sliver suppresses at threshold 1 and two at threshold 0 only).
 - Identical boxes at 11 angles and 4 sizes, containment both ways, disjoint
   and saturated offsets, edges and corners touching.
 - Differences of 0 and 90 degrees (r = 0), 45 and 135 degrees, and one code
