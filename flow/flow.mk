@@ -81,6 +81,8 @@ FINAL_VARIANT = final
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/shad_rroi/$(FINAL_VARIANT)
 # Setup that the swap works to at SS in the flow's own extraction, in ps.
 ECO_VT_SETUP_TARGET = 10
+# Threads of the ECO stage, whose detailed route of every signal net is the longest step of the flow
+ECO_NUM_CORES = 12
 
 final: route
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FINAL_RESULTS)/6_final.gds
@@ -95,7 +97,7 @@ $(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/scripts/eco.tcl
 	  ECO_STEP=extract > /dev/null
 	test -f $(ECO_RESULTS)/5_route_extracted.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_RESULTS=$(abspath $(ECO_RESULTS)) \
-	  ECO_STEP=repair > /dev/null
+	  ECO_STEP=repair NUM_CORES=$(ECO_NUM_CORES) > /dev/null
 	grep -h 'FLW-098' $(FLOW_LOGS)/5_4_eco.log
 	test -f $@
 
