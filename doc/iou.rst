@@ -303,9 +303,10 @@ after issue. It fails on a decision at any other time or during reset.
   three directed pairs of the top bench's ``mixed`` case and 14 zero-size
   candidate pairs, each at thresholds 0 and 1.
 - The zero-size pairs are those whose folded outline leaves a sliver before
-  stage 18 clears it: two from top-level frames and twelve from a seeded
-  search (zero width and zero height, with and without the swap, one whose
-  sliver suppresses at threshold 1 and two at threshold 0 only).
+  stage 18 clears it: one from a top-level frame, one more at threshold 1
+  and twelve from a seeded search (zero width and zero height, with and
+  without the swap, one whose sliver suppresses at threshold 1 and two at
+  threshold 0 only).
 - Identical boxes at 11 angles and 4 sizes, containment both ways, disjoint
   and saturated offsets, edges and corners touching.
 - Differences of 0 and 90 degrees (r = 0), 45 and 135 degrees, and one code

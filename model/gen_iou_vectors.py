@@ -77,8 +77,9 @@ def zero_size_pairs(seed=20):
     The search draws long and short segments near a kept box and takes, for
     zero width and zero height, with and without the quarter-turn swap, one
     pair whose sliver is large enough to suppress at threshold 1 and two whose
-    sliver suppresses at threshold 0 only. The two pairs of a top-level frame
-    that showed the fault come first. Each pair is used at thresholds 0 and 1.
+    sliver suppresses at threshold 0 only. A pair from a top-level frame that
+    showed the fault at threshold 0 and one at threshold 1 come first. Each
+    pair is used at thresholds 0 and 1.
     """
     pairs = [
         (make_box(382, 87, 0, 498, 197), make_box(423, 77, 199, 191, 60)),
