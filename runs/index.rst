@@ -209,3 +209,14 @@ area without the macros.
      - not read
      - not read
      - ``port_skew_study.rst``
+   * - ``base``, ``eco`` and ``final`` (clean clone), fifth release run
+     - commit 791c677 (release 1.3: IoU zero-size mend)
+     - GDS, full sign-off: SIGNOFF FAIL, one clock pin at 76.5 ps of slew at TT (limit 60)
+     - +10.1 (sign-off)
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 markers
+     - 114,308 in the final netlist
+     - 14,974
+     - ``release_1_3.rst``

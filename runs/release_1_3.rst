@@ -1,0 +1,187 @@
+Fifth release run: the IoU zero-size mend, rebuilt from synthesis
+=================================================================
+
+Release 1.3 changes the IoU unit. A candidate of zero width or height
+folds onto one segment (``P0 = P3`` and ``P1 = P2`` for a zero height), and
+two lanes run along that segment in opposite directions, each taking its
+crossings from its own start corner with the rounded tangent and cotangent
+tables. The two clipped copies differ by the table rounding, so the
+trapezoid sum did not cancel and stage 18 took a sliver of 1 to about 15
+Q.4 units as the intersection. With ``I > 0`` the pair is suppressed at
+threshold 0, and at threshold 1 where the sliver is large enough against the
+union. In a top-level frame at threshold 0, candidate (382, 87, w 0, h 498,
+angle 197) against kept (423, 77, 199, 191, 60) gave ``I = 1`` and
+``U = 2374`` and was suppressed. In the model at threshold 1, candidate
+(525, 1773, 7475, 0, 148) against kept (996, -95, 389, 144, 142) gave
+``I = 15`` and ``U = 3486`` and was suppressed too.
+
+Stage 2 now forms ``s02_zero_size`` from the candidate's width and height
+(before the swap, so both orders are covered). It travels with the pair's
+other fields through stages 6, 10 and 14, and stage 18 clears ``I`` with it.
+The model does the same. A zero-size kept box already gave 0 through the
+arithmetic: 20,000 random pairs with a zero-width or zero-height kept box
+(model only, seed 3) gave no sliver. The decision stays at cycle 21.
+
+Because the mend changes the IoU unit's netlist, release 1.3 is a new run from
+synthesis, not an ECO on the release 1.2 database, which was not on this
+machine.
+
+Vectors and RTL checks
+----------------------
+
+The IoU unit vectors gain 28 pairs: the two pairs above and twelve from a
+seeded search with the model (zero width and zero height, with and without
+the swap, one pair whose sliver suppresses at threshold 1 and two at
+threshold 0 only), each at thresholds 0 and 1. Every earlier pair keeps its
+threshold, decision, intersection, union and boxes; the gaps between pairs
+moved with the pair count. The locked top-level cases come out of the model
+unchanged (``model/gen_cases.py`` into a scratch folder, no difference).
+
+=====================================  ======================  ==================
+``tests/unit/run_iou.sh``              RTL before the mend     RTL of commit f02dec3
+=====================================  ======================  ==================
+Pairs passed                           20,643 of 20,671        20,671 of 20,671
+Zero-size pairs                        0 of 28                 28 of 28
+=====================================  ======================  ==================
+
+``signoff run signoff/shad_rroi.toml --only lock,design,bench,coverage,mutants
+-j 6`` on the mended RTL::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        16 of 16 items passed, 94 s
+    PASS  coverage     3 of 3 items passed, 97 s
+    PASS  mutants      2 of 2 items passed, 339 s
+
+Coverage 95.8% of lines and 92.0% of branches, mutants 96.7% (29 of 30) and
+100% on control. The survivor is the stage-1 offset limit compare, as before.
+``crop_cycles`` is 197 and ``frame_crop_cycles`` 211.
+
+Layout run
+----------
+
+A first run at commit f02dec3 (brought to 791c677 before its ECO stage)
+reached the ECO stage's detailed route and was ended with its session; its
+build folder did not survive. The run recorded here is a second one:
+``make final NUM_CORES=8`` in a fresh clone of commit 791c677 with an empty
+build folder, from 14:09. Commit 791c677 gives the ECO stage's detailed route
+12 threads of its own (``ECO_NUM_CORES``); every other stage ran on 8.
+Placement and global route repeated the first run's figures exactly.
+
+============================================  ==============  =====================
+Stage                                         Finished        Release 1.2 run (min)
+============================================  ==============  =====================
+Synthesis, outline, floorplan                 14:16 (7 min)   7
+Placement and its timing repair               14:38 (22 min)  16
+Clock tree                                    14:50 (12 min)  11
+Global route                                  15:15 (25 min)  19
+Detailed route (0 violations)                 16:39 (84 min)  70
+ECO stage (extraction, repair, reroute)       17:52 (73 min)  65
+Threshold-voltage stage (6 swaps)             17:57 (5 min)   4
+Fill, final report, GDS                       18:05 (8 min)   7
+============================================  ==============  =====================
+
+Figures of the stages, from the flow's logs (setup at SS, with the stage's
+wire estimates or global routes):
+
+- Placement repair: worst setup -98.9 ps before (157 endpoints, worst in
+  the requantizer's accumulators), +0.04 ps after; 272 hold buffers.
+- Clock tree: 9,770 scan flops (64 on ``cfg_clk``), 16 chains of 610 to 611
+  flops, 1,237 balancing buffers, 1,332 scan hold buffers and 493 hold
+  buffers; worst setup -0.49 ps and hold +9.5 ps after the stage's repair.
+- Global route: no overflow (21.26% of the resources used); the repair took
+  656 setup endpoints to +0.005 ps and added 461 hold buffers (hold +10.0 ps).
+- Detailed route: 18,163 violations after the first iteration, 0 after the
+  seventh, 77 minutes and 33.6 GB at peak on 8 threads.
+- ECO stage, on its own extraction (the SRAM clock pins carry 25 ps of hold
+  uncertainty in this stage): worst setup -31.2 ps and hold -20.5 ps, 2 slew
+  violations. 12 tie cells moved beside their loads; the setup repair
+  resized 60 cells and added 1 buffer, the hold repair added 25 buffers and
+  stopped with RSZ-0064 at hold -6.8 ps in this stage's view (setup
+  +10.2 ps). 877 cells added or resized, 1,776 nets to route again; every
+  signal wire was removed and detailed routing from the guides went from
+  17,989 violations to 0 in five iterations, 62 minutes and 36.9 GB at peak
+  on 12 threads.
+- Threshold-voltage stage: worst setup -8.0 ps and hold +5.2 ps before the
+  swap; 6 cells swapped to SLVT of the same outline and pins; +10.1 ps setup
+  and +5.2 ps hold after, no slew or capacitance violation (the flow's own
+  extraction).
+
+Sign-off
+--------
+
+The steps of ``make signoff`` then ran on that build, with one step added:
+the new views were copied into the clone's ``views/`` (``make
+views-commit``) before the full run, since sign-off's ``rebuilt`` check
+holds the committed views equal to the built ones. ``signoff run
+signoff/shad_rroi.toml --only parasitics -j 3 --out build/signoff/extraction``
+(18:05 to 18:12, 3 of 3), ``make views VIEWS_SIGNOFF=build/signoff/extraction``
+(to 18:34), ``make views-commit``, then ``signoff run signoff/shad_rroi.toml
+-j 12 --record`` (18:34 to 18:53) with ``make own-checks
+FINAL_SPEF=build/signoff/extraction/parasitics/SS.spef`` beside it::
+
+    FAIL  clocks       14 of 16 items passed, 921 s
+            fail slew/func/TT: 76.518 ps (at most 60), u_iou/stage_valid[20]$_SDFF_PN0_/CLK; 1 of 9772 pins over
+            fail slew/shift/TT: 76.518 ps (at most 60), u_iou/stage_valid[20]$_SDFF_PN0_/CLK; 1 of 9772 pins over
+    SIGNOFF FAIL shad_rroi (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, levels, faults, record
+
+Every other check passed, the ``rebuilt`` check among them (4 of 4). The
+clone held no ``../shared/lock``, so ``lock`` was not applicable. The run
+wrote its figures to the clone's ``runs/signoff.csv``; that file is not
+taken into the tree, which keeps the record of release 1.2, the signed-off
+release. The figures of this run:
+
+=====================================  ==================================================
+Figure                                 Fifth release run (release 1.3 layout)
+=====================================  ==================================================
+Setup, func, SS / TT / FF              +10.1 / +89.2 / +125.0 ps
+Hold, func, SS / TT / FF               +19.8 / +16.8 / +6.2 ps
+Setup, shift, SS                       +471.0 ps
+Clock pin slew at TT                   76.5 ps at ``u_iou/stage_valid[20]``, 1 of 9,772 pins over 60 ps
+Port registers to mean arrival         34.7 ps at SS, 31.4 ps at TT, 29.2 ps at FF (``clk``)
+Static IR drop                         2.42% VDD (16.9 mV), 1.90% VSS (13.3 mV)
+Power on the workload                  61.77 mW at TT
+Cells                                  99,810 synthesized (91,955 buffers and ties aside), 114,308 in the final netlist
+Cell area                              14,974 um2
+Wire length                            590,060 um
+=====================================  ==================================================
+
+The own checks, on the extraction of the parasitics run, all passed:
+``scan_shift`` (16 chains, longest 611, 9,770 scan flops), ``reset_x``
+(``scan_out`` 0000 after reset), decision latency 21 in RTL and netlist
+(limit 24), SLVT 2.6% of 114,308 cells, register fanout at most 19 loads,
+IoU stage spread 144.4 ps (limit 150), and the floorplan checks clean.
+``make views-check`` against this run's sign-off passed, with every
+interface of the three Liberty views within 3.0 ps of flat timing.
+
+The clock slew miss
+-------------------
+
+The pin is on ``clknet_trunk_2``, which ``clkbuf_trunk_2`` (a BUFx4 in LVT
+at 143.2, 41.9 um) drives. The clock stage gives the registers on a trunk
+clock net a leaf buffer of their own, one buffer for each trunk net, and on
+``clknet_2_2_0_clk_regs`` it grouped three registers that lie far apart:
+``u_iou/stage_valid[20]`` at (119.8, 100.4) and the core reset
+synchronizer's two flops at (153.8, 23.0) and (153.4, 2.2). The buffer stands
+between them, about 82 um of Manhattan distance from the IoU flop and 50 um
+from the farther synchronizer flop, and the flop at the end of that wire
+sees 76.5 ps of slew at TT. The step groups registers by trunk net and not
+by distance. In release 1.2 no clock pin was over the limit (39.9 ps at
+most).
+The layout of release 1.3 is therefore not signed off. A mend either splits
+such a group by distance in the clock stage (a new run from the clock
+stage) or gives the far flop a leaf buffer of its own by a scripted ECO on
+the routed database; neither was run.
+
+Not done
+--------
+
+- The layout of release 1.3 is not signed off: one clock pin is over the
+  clock slew limit at TT (above). Issue 20 stays open.
+- ``signoff run --release`` was not run, since the full run failed.
+- The layout picture of this run is ``runs/layout_release_1_3.png``
+  (``make flow-picture`` in the clone, copied under that name);
+  ``runs/layout.png`` stays that of release 1.2.
+- ``doc/integration.rst`` keeps the figures of release 1.2's runs; only its
+  run table and its note on the committed views name this run.
+- No metal density fill and no ATPG were run.
