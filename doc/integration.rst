@@ -7,7 +7,9 @@ places two instances, one per core. These notes give what the top needs to
 place, power, clock, time and test the block, and the views that carry it.
 The block is signed off as release 1.2 (L5, S5): ``make signoff`` from a
 clean checkout gave SIGNOFF PASS with setup +10.6 ps at SS, and
-``--release`` passed. The figures below are those of the runs that they
+``--release`` passed. The layout of release 1.3 (L6) is built but not signed
+off (S6 failed the clock slew limit on one pin), and the committed views are
+its own (V6). The figures below are those of the runs that they
 name. The port registers
 arrive up to 47.5 ps from the mean at SS, within the sign-off command's 50 ps
 and over the plan's 30 ps; see "Clocks".
@@ -15,9 +17,11 @@ and over the plan's 30 ps; see "Clocks".
 Runs
 ----
 
-Every table names the run its figures come from. The committed views are
-those of the third release run's corrected layout (V4), which the release
-run rebuilt byte for byte (V5). L5 is the same layout as L4, and every figure
+Every table names the run its figures come from. The figures below are
+those of release 1.2's runs and were not read again on L6. The views of
+release 1.2 are those of the third release run's corrected layout (V4), which
+the release run rebuilt byte for byte (V5), and they stand at commit 4227caf;
+the committed views are now V6. L5 is the same layout as L4, and every figure
 below that names S4 or V4 was read again in S5 or V5 and is unchanged.
 Figures of L4, S4 and V4 replace older ones where they were read again; the rest keep the run that
 they name (L2, S2 and V2 are the release 1.0 layout, L3, S3 and V3 that of
@@ -55,6 +59,12 @@ S5     The full sign-off run on L5 (SIGNOFF PASS, recorded in
        PASS)
 V5     ``make views`` on L5, equal to V4 byte for byte, and ``make
        views-check`` against S5 (every interface within 3.0 ps)
+L6     The fifth release run's final layout (release 1.3, not signed off),
+       ``make final`` from a clean clone at commit 791c677
+S6     The full sign-off run on L6 (SIGNOFF FAIL: one clock pin at 76.5 ps
+       of slew at TT; not recorded)
+V6     ``make views`` on L6 with the extraction of its parasitics check, and
+       ``make views-check`` against S6 (every interface within 3.0 ps)
 =====  ========================================================================
 
 Outline and placement

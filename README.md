@@ -8,7 +8,13 @@ crops every kept box out of an eight-channel INT8 feature tile into 7 x 7 bins o
 closed at 1.0 GHz at SS (0.63 V, 100 C), with ten SRAM macros and about
 113,000 placed cells. The NPU places two instances, one per core.
 
-Release 1.2 is signed off. `make signoff` from a clean clone at commit
+Release 1.2 (commit 4227caf) is the signed-off release, and the figures in
+this README are its own unless a row says otherwise. Main holds the change of
+release 1.3, whose layout is built but not signed off: its full sign-off run
+failed one item, one clock pin over the clock slew limit at TT (see
+"Release 1.3").
+
+For release 1.2, `make signoff` from a clean clone at commit
 4227caf, with an empty build folder, gave SIGNOFF PASS in one command
 (the fourth release run, 253 minutes on 8 threads, recorded in
 `runs/signoff.csv`), every project script passed, and `signoff run
@@ -22,9 +28,12 @@ the plan's 30 ps, which stays open.
 
 ## Targets and measured results
 
-Figures are from the fourth release run, `make signoff` from a clean clone
-at commit 4227caf with its recorded sign-off (`runs/release_1_2.rst`,
-`runs/signoff.csv`), unless the row names another run.
+Figures are from the fourth release run (release 1.2), `make signoff` from a
+clean clone at commit 4227caf with its recorded sign-off
+(`runs/release_1_2.rst`, `runs/signoff.csv`), unless the row names another
+run. The bench, coverage and mutant rows were measured again on the RTL of
+release 1.3 (`signoff run --only lock,design,bench,coverage,mutants`,
+`runs/release_1_3.rst`).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -48,10 +57,37 @@ at commit 4227caf with its recorded sign-off (`runs/release_1_2.rst`,
 | Starting utilization, outline | 54%, 3:2 | 53.9%, 237.9 x 158.6 um | `scripts/check_floorplan.tcl` |
 | Views against flat timing | within 5 ps | within 3.0 ps at every corner | `make views-check` |
 | Equivalence, RTL match, gate-level bench, crossings | pass | pass | `signoff` |
-| Bench | every run passes | 16 of 16 items | `signoff` bench |
-| Coverage | 90% lines and branches | 95.8% lines, 91.9% branches | `signoff` coverage |
-| Mutants | 85% and 70% | 96.7% (29 of 30), 100% | `signoff` mutants |
+| Bench | every run passes | 16 of 16 items (1.2 and 1.3 RTL) | `signoff` bench |
+| Coverage | 90% lines and branches | 95.8% lines, 91.9% branches (1.3 RTL: 95.8%, 92.0%) | `signoff` coverage |
+| Mutants | 85% and 70% | 96.7% (29 of 30), 100% (1.2 and 1.3 RTL) | `signoff` mutants |
 | Cells | limits file: 100,000 planned, 1.5 times at most | 91,488 synthesized (buffers and ties aside), 112,698 placed | `signoff` size |
+
+## Release 1.3
+
+Release 1.3 mends the IoU unit. A candidate of zero width or height folds onto
+one segment, whose two clipped copies left a sliver of intersection from the
+table rounding, so such a candidate could be suppressed at thresholds 0 and 1.
+Stage 2 now flags the candidate and stage 18 clears its intersection
+(*Rotated IoU unit*, section "Parallel edges and saturation"), in the RTL and
+the model alike, and the decision stays at cycle 21. The IoU unit vectors
+hold 28 zero-size pairs, which the RTL of release 1.2 fails and the mended RTL
+passes. The mend is commit f02dec3. It is a new run from synthesis, not an
+ECO on the release 1.2 database, and since commit 791c677 the ECO stage's
+detailed route runs on 12 threads of its own (`ECO_NUM_CORES`).
+
+The fifth release run rebuilt the block from a clean clone at commit 791c677
+(`make final NUM_CORES=8`, then the steps of `make signoff`;
+`runs/release_1_3.rst`). Its full sign-off gave SIGNOFF FAIL on one item:
+the clock pin of `u_iou/stage_valid[20]` sees 76.5 ps of slew at TT, over the
+60 ps limit (1 of 9,772 pins). The clock stage's leaf buffer for the
+registers on one trunk net, `clkbuf_trunk_2`, drives that flop and the two
+core reset synchronizer flops, which lie 80 um and more apart. Every other
+check passed: setup +10.1 ps at SS, hold +6.2 ps at FF, port registers
+34.7 ps from their mean at SS, IR drop 2.42%, no DRC or LVS error, and every
+project script. Release 1.3 is not signed off and its issue stays open until
+that pin is mended and the block signed off again. `views/` holds the views
+of this run's layout (release 1.2's are at commit 4227caf), and
+`runs/signoff.csv` keeps the record of release 1.2.
 
 ## Release 1.2
 
@@ -104,8 +140,9 @@ are in *Shad-RROI implementation plan*, section "Size". The limits file's
   and test the block, and the hand-off views.
 - `runs/`: the run table (`runs/index.rst`) and the records of runs that
   decided something; `runs/closure.rst` is the closure record, `runs/release.rst` that of
-  release 1.0, `runs/release_1_1.rst` that of release 1.1 and
-  `runs/release_1_2.rst` that of release 1.2.
+  release 1.0, `runs/release_1_1.rst` that of release 1.1,
+  `runs/release_1_2.rst` that of release 1.2 and `runs/release_1_3.rst` that
+  of the release 1.3 run.
 
 ## Building and checking
 
@@ -140,7 +177,14 @@ files into `views/`.
 
 ## Open
 
-These do not stop sign-off and go with release 1.2.
+The first item stops the sign-off of release 1.3; the rest do not stop
+sign-off and go with release 1.2.
+
+- Release 1.3: the clock pin of `u_iou/stage_valid[20]` sees 76.5 ps of slew
+  at TT (limit 60 ps), behind the clock stage's leaf buffer `clkbuf_trunk_2`,
+  which serves three registers on one trunk net that lie far apart
+  (`runs/release_1_3.rst`, "The clock slew miss"). Not mended: the block is
+  not signed off at release 1.3.
 
 - Port registers arrive up to 47.5 ps from the mean `clk` arrival at SS
   (37.3 ps at TT, 31.0 ps at FF): within the sign-off command's 50 ps, over
@@ -152,9 +196,9 @@ These do not stop sign-off and go with release 1.2.
   write-data offset arises in routing, where the gate's clock feed goes round
   the west SRAM column, and a trial that balanced port groups on a global
   route did not hold at the route stage (`runs/port_skew_study.rst`). Not
-  fixed.
+  fixed; the release 1.3 run read 34.7 ps at SS, also over 30 ps.
 - The clock stage's balancing puts the buffers that one pass adds to a group
-  side by side, so 1,006 of its 1,424 buffers drive nothing and serve only as
+  side by side, so in release 1.2 1,006 of its 1,424 buffers drive nothing and serve only as
   load (`runs/port_skew_study.rst`). They cost area and clock power and are
   not removed.
 - `tie_split.tcl` leaves a single-load tie cell at a folded inverter's place;
