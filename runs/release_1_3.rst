@@ -168,10 +168,29 @@ from the farther synchronizer flop, and the flop at the end of that wire
 sees 76.5 ps of slew at TT. The step groups registers by trunk net and not
 by distance. In release 1.2 no clock pin was over the limit (39.9 ps at
 most).
-The layout of release 1.3 is therefore not signed off. A mend either splits
-such a group by distance in the clock stage (a new run from the clock
-stage) or gives the far flop a leaf buffer of its own by a scripted ECO on
-the routed database; neither was run.
+The layout of release 1.3 is therefore not signed off.
+
+A probe in OpenROAD on the sign-off run's database and TT parasitics, with
+the functional SDC and propagated clocks, read the rising slew at the pin
+with other drivers put in place of ``clkbuf_trunk_2`` (``replace_cell``,
+wires unchanged, so only an estimate for the larger cells, which would have
+to be placed again):
+
+=========================  ===================  ========================
+Driver                     Slew at its output   Slew at the IoU flop
+=========================  ===================  ========================
+BUFx4, LVT (as built)      49.1 ps              76.5 ps
+BUFx4, SLVT                43.3 ps              72.7 ps
+BUFx4f, SLVT               41.0 ps              71.2 ps
+BUFx12f, SLVT              13.7 ps              57.7 ps
+=========================  ===================  ========================
+
+The wire to the IoU flop adds about 27 ps however strong the driver, so a
+threshold-voltage swap, which needs no new routing, does not mend the pin,
+and even the largest buffer leaves it 2.3 ps inside the limit. The mend is a
+leaf buffer of its own beside ``u_iou/stage_valid[20]``, either by splitting
+such groups by distance in the clock stage (a new run from the clock stage)
+or by a scripted ECO on the routed database; neither was run.
 
 Not done
 --------

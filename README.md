@@ -183,8 +183,10 @@ sign-off and go with release 1.2.
 - Release 1.3: the clock pin of `u_iou/stage_valid[20]` sees 76.5 ps of slew
   at TT (limit 60 ps), behind the clock stage's leaf buffer `clkbuf_trunk_2`,
   which serves three registers on one trunk net that lie far apart
-  (`runs/release_1_3.rst`, "The clock slew miss"). Not mended: the block is
-  not signed off at release 1.3.
+  (`runs/release_1_3.rst`, "The clock slew miss"). A probe put the wire's
+  share at about 27 ps, so a threshold-voltage swap of the buffer does not
+  mend it and the flop needs a leaf buffer of its own. Not mended: the block
+  is not signed off at release 1.3.
 
 - Port registers arrive up to 47.5 ps from the mean `clk` arrival at SS
   (37.3 ps at TT, 31.0 ps at FF): within the sign-off command's 50 ps, over
