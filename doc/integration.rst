@@ -490,10 +490,10 @@ File                        Content                                           Co
 ``shad_rroi_shift.sdc``
 ==========================  ================================================  =========
 
-The SDCs take their port reference from the sign-off's helper
-(``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), which picks the register
+The SDCs take their port reference from the sign-off command's procedure
+``at_mean_arrival`` (in ``/opt/signoff/sdc.tcl``), which picks the register
 nearest the mean clock arrival of the layout being timed, so the top needs
-that helper to read them.
+that procedure to read them.
 
 Estimates
 ---------

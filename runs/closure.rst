@@ -31,7 +31,7 @@ Fix:
   states how both clock pins are driven in shift.
 
 The case on the first pass's layout with the new shift SDC, hold at FF in
-shift (``build/lead/shift``, OpenSTA with the sign-off FF SPEF)::
+shift (OpenSTA with the sign-off FF SPEF)::
 
     u_cfg/access_address[7] (cfg_clk) -> scan_lockup_7/D        slack   28.6 ps (MET)
     scan_lockup_7/Q (fall of cfg_clk) -> u_decoder/cand_score[10]/SI (clk)

@@ -108,8 +108,8 @@ Full sign-off of the corrected layout
 In the next session the full sign-off ran on the corrected layout in the same
 build, with the configuration and documents of commit cba9ac0 and the views
 committed at 216a766 (``signoff run -j 6``, 15:01 to 15:37, no ``--record``;
-the run's folder held no ``../shared/lock``, so ``lock`` was not
-applicable)::
+the ``lock`` check had no locked files to compare in the run's folder and was
+not applicable)::
 
     SIGNOFF PASS shad_rroi: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
@@ -147,8 +147,8 @@ Clean-checkout run (fourth release run)
 
 ``make signoff NUM_CORES=8`` ran in a fresh clone of commit 4227caf with
 an empty build folder, as one command, from 17:00 to 21:13 (253 minutes).
-The clone held no ``../shared/lock``, so ``lock`` was not applicable. The
-stages took:
+The ``lock`` check had no locked files to compare in the clone and was not
+applicable. The stages took:
 
 ============================================  ==============
 Stage                                         Finished

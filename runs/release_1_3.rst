@@ -126,10 +126,10 @@ FINAL_SPEF=build/signoff/extraction/parasitics/SS.spef`` beside it::
     SIGNOFF FAIL shad_rroi (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, levels, faults, record
 
 Every other check passed, the ``rebuilt`` check among them (4 of 4). The
-clone held no ``../shared/lock``, so ``lock`` was not applicable. The run
-wrote its figures to the clone's ``runs/signoff.csv``; that file is not
-taken into the tree, which keeps the record of release 1.2, the signed-off
-release. The figures of this run:
+``lock`` check had no locked files to compare in the clone and was not
+applicable. The run wrote its figures to the clone's ``runs/signoff.csv``;
+that file is not taken into the tree, which keeps the record of release 1.2,
+the signed-off release. The figures of this run:
 
 =====================================  ==================================================
 Figure                                 Fifth release run (release 1.3 layout)
@@ -196,7 +196,7 @@ Not done
 --------
 
 - The layout of release 1.3 is not signed off: one clock pin is over the
-  clock slew limit at TT (above). Issue 20 stays open.
+  clock slew limit at TT (above).
 - ``signoff run --release`` was not run, since the full run failed.
 - The layout picture of this run is ``runs/layout_release_1_3.png``
   (``make flow-picture`` in the clone, copied under that name);

@@ -27,7 +27,7 @@ shopt -u nullglob
 [ ${#libs[@]} -gt 0 ] || libs=("$lib_dir/asap7sc7p5t_*_SS_nldm_2*.lib*")
 libs+=("$lib_dir/fakeram_256x64.lib" "$lib_dir/fakeram7_128x64.lib")
 
-# HELPERS
+# FUNCTIONS
 missing() {
   local name=$1
   shift

@@ -84,8 +84,8 @@ registers on one trunk net, `clkbuf_trunk_2`, drives that flop and the two
 core reset synchronizer flops, which lie 80 um and more apart. Every other
 check passed: setup +10.1 ps at SS, hold +6.2 ps at FF, port registers
 34.7 ps from their mean at SS, IR drop 2.42%, no DRC or LVS error, and every
-project script. Release 1.3 is not signed off and its issue stays open until
-that pin is mended and the block signed off again. `views/` holds the views
+project script. Release 1.3 is not signed off until that pin is mended and
+the block is signed off again. `views/` holds the views
 of this run's layout (release 1.2's are at commit 4227caf), and
 `runs/signoff.csv` keeps the record of release 1.2.
 
