@@ -54,11 +54,109 @@ proc shad_rroi_state {} {
   return [list $slew $capacitance $setup $hold]
 }
 
+# CLOCK LEAVES OF TRUNK GROUPS
+# The clock stage gives the registers that the tree builder hung on a trunk net one leaf buffer a net
+# (clkbuf_trunk_*, cts_post.tcl), at their centre, however far apart they lie. In the fifth release run
+# clkbuf_trunk_2 drove u_iou/stage_valid[20] and the two core reset synchronizer flops, 81.5 um from the
+# first and 30 and 50 um from the others, and sign-off read 76.5 ps of slew at TT at that flop's clock pin
+# (limit 60 ps; 52.0 and 53.5 ps at the other two). Here the registers of each such net are grouped, a
+# register joining a group when it lies within 25 um (Manhattan, centre to centre) of one of its members.
+# The trunk leaf buffer keeps the largest group (on a tie, the one nearest to it) and stands at its
+# centre when that lies more than 10 um away; every other group gets a buffer of the same master at its
+# own centre, fed from the trunk leaf buffer's input net, so that its registers keep the leaf's depth in
+# the tree. The new and moved buffers are legalized with the repair's cells below.
+proc shad_rroi_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set leaf_link [expr {25.0 * $dbu}]
+set leaf_changed {}
+set leaf_notes {}
+foreach buffer [$block getInsts] {
+  if {![regexp {^clkbuf_trunk_[0-9]+$} [$buffer getName]]} continue
+  set net [[$buffer findITerm Y] getNet]
+  set parent [[$buffer findITerm A] getNet]
+  if {$net eq "NULL" || $parent eq "NULL"} {
+    utl::error FLW 987 "Trunk leaf buffer [$buffer getName] has an unconnected input or output."
+  }
+  set left {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend left $iterm }
+  }
+  set groups {}
+  while {[llength $left]} {
+    set group [list [lindex $left 0]]
+    set left [lrange $left 1 end]
+    set grown 1
+    while {$grown} {
+      set grown 0
+      set rest {}
+      foreach candidate $left {
+        lassign [shad_rroi_centre [$candidate getInst]] x y
+        set near 0
+        foreach member $group {
+          lassign [shad_rroi_centre [$member getInst]] mx my
+          if {abs($x - $mx) + abs($y - $my) <= $leaf_link} { set near 1 ; break }
+        }
+        if {$near} { lappend group $candidate ; set grown 1 } else { lappend rest $candidate }
+      }
+      set left $rest
+    }
+    lappend groups $group
+  }
+  # Largest group first, then the nearest to the buffer.
+  lassign [shad_rroi_centre $buffer] bx by
+  set ranked {}
+  foreach group $groups {
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+      lassign [shad_rroi_centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lappend ranked [list [expr {-[llength $group]}] [expr {abs($cx - $bx) + abs($cy - $by)}] $cx $cy $group]
+  }
+  set ranked [lsort -real -index 1 $ranked]
+  set ranked [lsort -integer -index 0 $ranked]
+  set index 0
+  foreach entry $ranked {
+    lassign $entry size distance cx cy group
+    if {$index == 0} {
+      set target $buffer
+      if {$distance <= 10.0 * $dbu} { incr index ; continue }
+      lappend leaf_notes [format "%s moved %.1f um to the centre of its %d register(s)" [$buffer getName] [expr {$distance / $dbu}] [llength $group]]
+    } else {
+      set target [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_$index"]
+      set leaf_net [odb::dbNet_create $block "[$net getName]_$index"]
+      $leaf_net setSigType CLOCK
+      [$target findITerm A] connect $parent
+      [$target findITerm Y] connect $leaf_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      lappend leaf_notes [format "%s on %s for %d register(s) %.1f um from %s (%s)" [$target getName] [$parent getName] \
+        [llength $group] [expr {$distance / $dbu}] [$buffer getName] \
+        [join [lmap iterm $group { [$iterm getInst] getName }] {, }]]
+    }
+    set box [$target getBBox]
+    $target setLocation [expr {round($cx - [$box getDX] / 2.0)}] [expr {round($cy - [$box getDY] / 2.0)}]
+    $target setPlacementStatus PLACED
+    lappend leaf_changed $target
+    incr index
+  }
+}
+utl::info FLW 988 "Trunk leaf groups: [llength $leaf_changed] leaf buffers added or moved: [join $leaf_notes {; }]."
+
 lassign [shad_rroi_state] slew capacitance setup hold
 report_check_types -max_slew -max_capacitance -violators
 
 # NOTHING TO DO
-if {$slew == 0 && $capacitance == 0 && $setup >= 0 && $hold >= 0} {
+if {[llength $leaf_changed] == 0 && $slew == 0 && $capacitance == 0 && $setup >= 0 && $hold >= 0} {
   utl::info FLW 981 "No violations on the extracted layout: the routed database passes unchanged."
   file copy -force $::env(RESULTS_DIR)/5_route.odb $output/5_route.odb
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $output/5_route.sdc
@@ -98,6 +196,7 @@ foreach inst [$block getInsts] {
   lappend moved $inst
 }
 utl::info FLW 984 "Moved [llength $moved] tie cells that stood more than 10 um from their single load."
+lappend moved {*}$leaf_changed
 
 remove_fillers
 source $::env(SHAD_RROI_SCRIPTS)/grt_pre.tcl
