@@ -233,6 +233,7 @@ check [expr {[dict keys $supply_pins] eq {M9}}] "supply pins on M9 ([dict keys $
 set plain 0
 set scan 0
 set loose 0
+set deepest 0
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -240,16 +241,17 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* $master]} continue
   incr scan
   set net [[$inst findITerm SE] getNet]
-  # Repair may buffer scan_en; follow buffers back to the port.
-  for {set depth 0} {$net ne "NULL" && $net ne $scan_enable && $depth < 16} {incr depth} {
+  # Repair buffers scan_en, hold repair included; follow buffers back to the port. The bound of 64 buffers
+  # only ends a loop: the routed layouts have held chains of up to 17.
+  for {set depth 0} {$net ne "NULL" && $net ne $scan_enable && $depth < 64} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { set net NULL; break }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  if {$net ne $scan_enable} { incr loose }
+  if {$net ne $scan_enable} { incr loose } elseif {$depth > $deepest} { set deepest $depth }
 }
 check [expr {$plain == 0 && $scan > 0}] "scan flops: $scan SDFH, $plain plain flops left"
-check [expr {$loose == 0}] "SE of every scan flop reaches scan_en ($loose do not)"
+check [expr {$loose == 0}] "SE of every scan flop reaches scan_en through buffers ($loose do not; at most $deepest buffers)"
 
 # CHAINS
 # From the clock tree stage on, no scan flop may still take SI from its own QN or from scan_en, and every

@@ -241,6 +241,31 @@ if ! missing check_floorplan_mirrored "$placed_odb" "$synth_odb" "$inputs/bank1_
     env CHECK_ODB="$inputs/bank1_mirrored.odb" CHECK_SYNTH_ODB="$synth_odb" RESULTS_DIR="$work/reports" \
     "${openroad[@]}" scripts/check_floorplan.tcl
 fi
+# One scan flop's SE taken off the scan enable tree onto a net of its own, driven by nothing.
+if ! missing edit_scan_enable "$placed_odb"; then
+  cat > "$inputs/edit_scan_enable.tcl" << 'EOF'
+read_db $::env(SOURCE_ODB)
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set se [$inst findITerm SE]
+  $se disconnect
+  $se connect [odb::dbNet_create $block selftest_loose_se]
+  write_db $::env(LOOSE_SE_ODB)
+  puts "edit: SE of [$inst getName] on selftest_loose_se"
+  exit 0
+}
+puts "edit: no scan flop"
+exit 1
+EOF
+  SOURCE_ODB=$placed_odb LOOSE_SE_ODB=$inputs/loose_se.odb \
+    "${openroad[@]}" "$inputs/edit_scan_enable.tcl" > "$logs/edit_scan_enable.log" 2>&1
+fi
+if ! missing check_floorplan_scan_enable "$placed_odb" "$synth_odb" "$inputs/loose_se.odb"; then
+  expect_fail check_floorplan_scan_enable '^check_floorplan: [0-9]+ failures' '^FAIL: SE of every scan flop reaches scan_en' \
+    env CHECK_ODB="$inputs/loose_se.odb" CHECK_SYNTH_ODB="$synth_odb" RESULTS_DIR="$work/reports" \
+    "${openroad[@]}" scripts/check_floorplan.tcl
+fi
 if ! missing check_floorplan_chains "$placed_odb" "$synth_odb"; then
   expect_fail check_floorplan_chains '^check_floorplan: [0-9]+ failures' '^FAIL: scan chains stitched' \
     env CHECK_ODB="$placed_odb" CHECK_SYNTH_ODB="$synth_odb" CHECK_CHAINS=1 RESULTS_DIR="$work/reports" \

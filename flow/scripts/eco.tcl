@@ -56,15 +56,13 @@ proc shad_rroi_state {} {
 
 # CLOCK LEAVES OF TRUNK GROUPS
 # The clock stage gives the registers that the tree builder hung on a trunk net one leaf buffer a net
-# (clkbuf_trunk_*, cts_post.tcl), at their centre, however far apart they lie. In the fifth release run
-# clkbuf_trunk_2 drove u_iou/stage_valid[20] and the two core reset synchronizer flops, 81.5 um from the
-# first and 30 and 50 um from the others, and sign-off read 76.5 ps of slew at TT at that flop's clock pin
-# (limit 60 ps; 52.0 and 53.5 ps at the other two). Here the registers of each such net are grouped, a
-# register joining a group when it lies within 25 um (Manhattan, centre to centre) of one of its members.
-# The trunk leaf buffer keeps the largest group (on a tie, the one nearest to it) and stands at its
-# centre when that lies more than 10 um away; every other group gets a buffer of the same master at its
-# own centre, fed from the trunk leaf buffer's input net, so that its registers keep the leaf's depth in
-# the tree. The new and moved buffers are legalized with the repair's cells below.
+# (clkbuf_trunk_*, cts_post.tcl), at their centre, however far apart they lie, and a register some 80 um
+# from such a buffer sees more clock slew at TT than sign-off's 60 ps. Here the registers of each such net
+# are grouped, a register joining a group when it lies within 25 um (Manhattan, centre to centre) of one
+# of its members. The trunk leaf buffer keeps the largest group (on a tie, the one nearest to it) and
+# stands at its centre when that lies more than 10 um away; every other group gets a buffer of the same
+# master at its own centre, fed from the trunk leaf buffer's input net, so that its registers keep the
+# leaf's depth in the tree. The new and moved buffers are legalized with the repair's cells below.
 proc shad_rroi_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
