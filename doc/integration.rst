@@ -5,27 +5,20 @@ Shad-RROI is one flat ASAP7 hard macro with the top cell ``shad_rroi``. It
 holds ten SRAM macros and is closed at 1.0 GHz at SS (0.63 V, 100 C). The NPU
 places two instances, one per core. These notes give what the top needs to
 place, power, clock, time and test the block, and the views that carry it.
-The block is signed off as release 1.2 (L5, S5): ``make signoff`` from a
-clean checkout gave SIGNOFF PASS with setup +10.6 ps at SS, and
-``--release`` passed. The layout of release 1.3 (L6) is built but not signed
-off (S6 failed the clock slew limit on one pin), and the committed views are
-its own (V6). The figures below are those of the runs that they
-name. The port registers
-arrive up to 47.5 ps from the mean at SS, within the sign-off command's 50 ps
-and over the plan's 30 ps; see "Clocks".
+The block is signed off as release 1.3 (L7, S7): the full sign-off gave
+SIGNOFF PASS with setup +8.6 ps at SS and hold +7.4 ps at FF, and the
+committed views are its own (V7). The figures below are those of the runs
+that they name. The port registers arrive up to 35.1 ps from the mean at SS,
+within the sign-off command's 50 ps and over the plan's 30 ps; see "Clocks".
 
 Runs
 ----
 
-Every table names the run its figures come from. The figures below are
-those of release 1.2's runs and were not read again on L6. The views of
-release 1.2 are those of the third release run's corrected layout (V4), which
-the release run rebuilt byte for byte (V5), and they stand at commit 4227caf;
-the committed views are now V6. L5 is the same layout as L4, and every figure
-below that names S4 or V4 was read again in S5 or V5 and is unchanged.
-Figures of L4, S4 and V4 replace older ones where they were read again; the rest keep the run that
+Every table names the run its figures come from. Figures of L7, S7 and V7
+replace older ones where they were read again; the rest keep the run that
 they name (L2, S2 and V2 are the release 1.0 layout, L3, S3 and V3 that of
-release 1.1).
+release 1.1, L4 and L5 that of release 1.2, whose views stand at commit
+4227caf).
 
 =====  ========================================================================
 Run    What it is
@@ -65,6 +58,13 @@ S6     The full sign-off run on L6 (SIGNOFF FAIL: one clock pin at 76.5 ps
        of slew at TT; not recorded)
 V6     ``make views`` on L6 with the extraction of its parasitics check, and
        ``make views-check`` against S6 (every interface within 3.0 ps)
+L7     Release 1.3: the sixth release run's final layout, L6's build to
+       detailed routing with the ECO stage and what follows rerun at commit
+       165b7e4 (trunk leaf groups split)
+S7     The full sign-off run on L7 (SIGNOFF PASS, recorded in
+       ``runs/signoff.csv``)
+V7     ``make views`` on L7 with the extraction of its parasitics check, and
+       ``make views-check`` against S7 (every interface within 3.0 ps)
 =====  ========================================================================
 
 Outline and placement
@@ -122,13 +122,13 @@ to the straps adds to the block's.
 =============================  ============================  =====
 Figure                         Value                         Run
 =============================  ============================  =====
-Power on the workload          62.0 mW at TT (0.70 V), of    S4
+Power on the workload          61.8 mW at TT (0.70 V), of    S7
                                it 42.4 mW SRAM
 Current on each net            88.2 mA                       S1
 Current a strap, VDD           2.5 to 12.7 mA, 8.0 mean      S1
 Current a strap, VSS           2.5 to 16.4 mA, 8.0 mean      S1
-Static IR drop, VDD            2.42% (16.9 mV)               S4
-Static IR drop, VSS            1.90% (13.3 mV)               S4
+Static IR drop, VDD            2.42% (16.9 mV)               S7
+Static IR drop, VSS            1.90% (13.3 mV)               S7
 =============================  ============================  =====
 
 The current of a strap is the sum over its V8 vias in the sign-off IR
@@ -157,20 +157,21 @@ insertion runs from the pin to the mean arrival at the block's registers,
 with no driver at the pin. Sign-off puts a ``BUFx4_ASAP7_75t_L`` on the pin,
 which adds about 24 ps at SS to its figure. The range is the Liberty's
 clock-tree path of the rising edge, from the earliest to the latest clock
-sink. Port registers lie within 47.5 ps of the mean at SS, 37.3 ps at TT and
-31.0 ps at FF (S4): inside the sign-off command's 50 ps, over the plan's 30 ps
-(S3 read 46.7 ps and S2 42.6 ps at SS, and these notes once called S2's
-figure within 30 ps in error). The latest are the tile write-data registers
-behind the ``u_sampler/u_tile/write_clk`` gate (``write_data[21]`` 47.5 ps
-after the mean at SS). The ranges were read on V1 and not again since.
+sink. Port registers lie within 35.1 ps of the mean at SS, 31.8 ps at TT and
+29.5 ps at FF (S7): inside the sign-off command's 50 ps, over the plan's 30 ps
+at SS and TT (S4 read 47.5 ps, S3 46.7 ps and S2 42.6 ps at SS, and these
+notes once called S2's figure within 30 ps in error). The latest are the tile
+write-data registers behind the ``u_sampler/u_tile/write_clk`` gate
+(``write_data[10]`` 35.1 ps after the mean at SS). The ranges were read on V1
+and not again since.
 
 ======  ============  ============  ================  =====
 Corner  ``clk``       ``cfg_clk``   ``clk`` mean in   Run
-        mean (ps)     mean (ps)     S4, driven (ps)
+        mean (ps)     mean (ps)     S7, driven (ps)
 ======  ============  ============  ================  =====
-SS      408.2         112.3         432.5             V4
-TT      306.4         83.5          320.5             V4
-FF      247.7         67.4          256.9             V4
+SS      393.4         112.3         417.6             V7
+TT      296.9         83.6          310.9             V7
+FF      241.1         67.4          250.1             V7
 ======  ============  ============  ================  =====
 
 The pin capacitance is 12.8 fF on ``clk`` and 3.5 fF on ``cfg_clk`` at SS.
@@ -189,20 +190,21 @@ with 10 fF. The slacks are those of the worst port of each interface at SS.
 Interface    Clock        Input     Output     Input setup     Output setup     Run
                           budget    budget     slack (ps)      slack (ps)
 ===========  ===========  ========  =========  ==============  ===============  =====
-``box_*``    ``clk``      450 ps    450 ps     197.6           244.6            S4
-``feat_*``   ``clk``      400 ps    400 ps     111.0           308.7            S4
-``crop_*``   ``clk``      650 ps    650 ps     28.8            53.3             S4
-``kept_*``   ``clk``      450 ps    450 ps     78.7            286.2            S4
-``cfg_*``    ``cfg_clk``  2.5 ns    2.5 ns     2,263.6         2,304.6          S4
+``box_*``    ``clk``      450 ps    450 ps     204.6           150.1            S7
+``feat_*``   ``clk``      400 ps    400 ps     194.0           363.9            S7
+``crop_*``   ``clk``      650 ps    650 ps     8.6             105.7            S7
+``kept_*``   ``clk``      450 ps    450 ps     122.5           184.5            S7
+``cfg_*``    ``cfg_clk``  2.5 ns    2.5 ns     2,259.5         2,302.7          S7
 ===========  ===========  ========  =========  ==============  ===============  =====
 
 In S2 the ``crop_tready`` input missed by 4.0 ps through three hold buffers
 of the ECO stage; since release 1.1 the ECO stage's hold repair keeps 40 ps
-of setup, and in S4 the worst ``crop_*`` input (``crop_tready``) has +28.8
-ps. The slacks are those that ``make views-check`` reads from the sign-off
-report. The ``scan_*`` ports are timed in the shift SDC. The worst hold slack
-of a port path in S1 is 27.1 ps on inputs and 84.4 ps on
-outputs at SS, and 10.5 ps and 36.9 ps at FF.
+of setup, and in S7 the worst ``crop_*`` input (``crop_tready``) has
++8.6 ps, the block's worst setup slack (S4: +28.8 ps). The slacks are those
+that ``make views-check`` reads from the sign-off report. The ``scan_*``
+ports are timed in the shift SDC. The worst hold slack of a port path in S1
+is 27.1 ps on inputs and 84.4 ps on outputs at SS, and 10.5 ps and 36.9 ps
+at FF.
 
 The timing models carry these slacks, the block's OCV included, as
 "Timing models" below describes.
@@ -302,9 +304,9 @@ the views name another register than sign-off.
 ======  ===================================================  ===================  ===
 Corner  Reference register (``clk``)                         Late insertion (ps)  Run
 ======  ===================================================  ===================  ===
-SS      ``u_iou/s06_corner_y[28]``                           439.1                V4
-TT      ``u_sampler/u_output/entry[2].entry_data[8]``        326.7                V4
-FF      ``u_iou/s07_x_sum[131]``                             265.2                V4
+SS      ``u_iou/s01_rotate_a[11]``                           420.1                V7
+TT      ``u_iou/s10_a_x[47]``                                318.4                V7
+FF      ``u_sampler/u_grid/wrap_x[14]``                      257.4                V7
 ======  ===================================================  ===================  ===
 
 The worst port of each interface then reads as follows against the flat
@@ -313,9 +315,9 @@ sign-off slack, with 5 ps allowed.
 ========  ===================  ===================  =====
 Corner    Inputs (ps)          Outputs (ps)         Run
 ========  ===================  ===================  =====
-SS        -1.3 to +2.3         -0.0 to +3.0         V4
-TT        -1.2 to +1.5         -0.0 to +2.1         V4
-FF        -0.6 to +1.0         -0.0 to +1.0         V4
+SS        -1.3 to +2.3         -0.0 to +3.0         V7
+TT        -1.0 to +1.5         -0.0 to +2.1         V7
+FF        -0.6 to +0.9         -0.0 to +0.8         V7
 ========  ===================  ===================  =====
 
 - Counting from the same register closed every input, ``kept_tready``
@@ -503,5 +505,5 @@ corner with a 10% derate. Paths into and out of the ten SRAMs are therefore
 estimates at SS and FF, and so are the block's internal slacks that rest on
 them. No port arc of the models passes through an SRAM, since every port has
 a register at the boundary. The SRAMs' power is only what their views and
-the limits state, 42.4 mW of the 62.0 mW (S4), so the supply currents and IR
+the limits state, 42.4 mW of the 61.8 mW (S7), so the supply currents and IR
 figures above are estimates as well.

@@ -220,3 +220,14 @@ area without the macros.
      - 114,308 in the final netlist
      - 14,974
      - ``release_1_3.rst``
+   * - ``eco`` and ``final`` (the fifth run's clone), sixth release run
+     - commit 165b7e4 (release 1.3: trunk leaf groups split in the ECO stage)
+     - GDS, full sign-off recorded: SIGNOFF PASS, ``--release`` SIGNOFF PASS
+     - +8.6 (sign-off)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 markers
+     - 114,444
+     - 14,984
+     - ``release_1_3.rst``

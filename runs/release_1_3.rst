@@ -1,5 +1,5 @@
-Fifth release run: the IoU zero-size mend, rebuilt from synthesis
-=================================================================
+Release 1.3: the IoU zero-size mend (fifth and sixth release runs)
+==================================================================
 
 Release 1.3 changes the IoU unit. A candidate of zero width or height
 folds onto one segment (``P0 = P3`` and ``P1 = P2`` for a zero height), and
@@ -57,8 +57,8 @@ Coverage 95.8% of lines and 92.0% of branches, mutants 96.7% (29 of 30) and
 100% on control. The survivor is the stage-1 offset limit compare, as before.
 ``crop_cycles`` is 197 and ``frame_crop_cycles`` 211.
 
-Layout run
-----------
+Fifth release run
+-----------------
 
 A first run at commit f02dec3 (brought to 791c677 before its ECO stage)
 reached the ECO stage's detailed route and was ended with its session; its
@@ -190,17 +190,136 @@ threshold-voltage swap, which needs no new routing, does not mend the pin,
 and even the largest buffer leaves it 2.3 ps inside the limit. The mend is a
 leaf buffer of its own beside ``u_iou/stage_valid[20]``, either by splitting
 such groups by distance in the clock stage (a new run from the clock stage)
-or by a scripted ECO on the routed database; neither was run.
+or by a scripted ECO on the routed database. The sixth release run (below)
+took the second way.
+
+Sixth release run: trunk leaf groups split in the ECO stage
+-----------------------------------------------------------
+
+Commit 165b7e4 gives the ECO stage (``flow/scripts/eco.tcl``, section "Clock
+leaves of trunk groups") a step ahead of its repair: the registers of each
+``clknet_trunk_*`` net are grouped, a register joining a group when it lies
+within 25 um (Manhattan, centre to centre) of a member; the trunk leaf buffer
+keeps the largest group and moves to its centre when that lies more than
+10 um away, and every other group gets a buffer of the same master at its own
+centre, fed from the trunk leaf buffer's input net. The new and moved buffers
+are legalized with the repair's cells, and the stage goes on to repair as
+before. The step was first run on the fifth run's routed database in a
+session of its own (no database written), which gave the four changes below.
+
+The fifth run's clone was brought to commit 165b7e4 (only the ECO stage's
+script among the flow's inputs changed) and ``make final NUM_CORES=8`` ran
+from 19:48: it reran the ECO stage, the threshold-voltage stage and the GDS,
+and left synthesis to detailed routing as built. The ECO stage's detailed
+route ran on 12 threads.
+
+============================================  ==============
+Stage                                         Finished
+============================================  ==============
+ECO stage (extraction, repair, reroute)       20:37 (49 min)
+Threshold-voltage stage (10 swaps)            20:40 (4 min)
+Fill, final report, GDS                       20:47 (7 min)
+============================================  ==============
+
+Figures of the stages, from the flow's logs:
+
+- Trunk leaf groups (FLW-0988): ``clkbuf_trunk_2`` moved 40.2 um to the
+  centre of the two core reset synchronizer flops, ``clkbuf_trunk_2_1`` on
+  ``clock_balance_net_456`` for ``u_iou/stage_valid[20]`` (81.5 um from
+  ``clkbuf_trunk_2``), ``clkbuf_trunk_1`` moved 35.2 um to
+  ``u_sampler/u_grid/last_box_of_pass``, and ``clkbuf_trunk_1_1`` on
+  ``clock_balance_net_965`` for ``u_iou/rst_n_q`` (35.2 um from
+  ``clkbuf_trunk_1``). The other five trunk nets hold one register each, at
+  most 0.5 um from their buffer.
+- ECO stage, on its own extraction: worst setup -31.2 ps and hold -20.5 ps,
+  2 slew violations, as in the fifth run. 12 tie cells moved beside their
+  loads; the setup repair (133 endpoints) resized 60 cells and added 1 buffer;
+  the hold repair (522 endpoints) added 940 buffers and reached its margin,
+  hold +10.0 ps and setup +10.4 ps in this stage's view. In the fifth run the
+  same repair stopped with RSZ-0064 after 25 buffers at hold -6.8 ps. 1,015
+  cells added or resized, 2,025 nets to route again; every signal wire was
+  removed and detailed routing from the guides went from 27,005 violations
+  to 0 in seven iterations, 41 minutes and 37.4 GB at peak on 12 threads.
+- Threshold-voltage stage: worst setup -15.5 ps and hold +7.2 ps before the
+  swap; 10 cells swapped; +10.7 ps setup and +7.2 ps hold after, no slew or
+  capacitance violation (the flow's own extraction).
+
+Sign-off of the sixth run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The steps of ``make signoff`` ran on that build as in the fifth run:
+``signoff run --only parasitics -j 3 --out build/signoff/extraction`` (to
+20:54), ``make views VIEWS_SIGNOFF=build/signoff/extraction`` (to 21:17),
+``make views-commit``, then ``signoff run signoff/shad_rroi.toml -j 12
+--record`` (21:17 to 21:38) with ``make own-checks
+FINAL_SPEF=build/signoff/extraction/parasitics/SS.spef`` beside it::
+
+    PASS  clocks       16 of 16 items passed, 1072 s
+    PASS  slack        36 of 36 items passed, 507 s
+    SIGNOFF PASS shad_rroi: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The ``lock`` check had no locked files to compare in the clone and was not
+applicable; ``record`` wrote 18 figures to ``runs/signoff.csv``, which is
+taken into the tree from this run. The ``rebuilt`` check passed (4 of 4).
+
+=====================================  ==================================================
+Figure                                 Sixth release run (release 1.3)
+=====================================  ==================================================
+Setup, func, SS / TT / FF              +8.6 / +70.8 / +100.0 ps (SS: ``crop_tready`` to ``u_sampler/u_output/crop_tdata[24]``)
+Hold, func, SS / TT / FF               +19.2 / +16.8 / +7.4 ps
+Setup, shift, SS                       +474.4 ps
+Clock pin slew at TT                   50.8 ps at ``u_iou/s02_zero_size``, 0 of 9,772 pins over 60 ps
+Port registers to mean arrival         35.1 ps at SS, 31.8 ps at TT, 29.5 ps at FF (``clk``)
+Static IR drop                         2.42% VDD (16.9 mV), 1.90% VSS (13.3 mV)
+Power on the workload                  61.78 mW at TT, of it 42.36 mW SRAM
+Cells                                  99,810 synthesized (91,955 buffers and ties aside), 114,444 placed
+Cell area                              14,984 um2
+Wire length                            590,730 um
+=====================================  ==================================================
+
+A probe in OpenROAD on the sign-off database and TT parasitics (the SPEF's
+own path divider, functional SDC, propagated clocks) read 9.4 ps at
+``u_iou/stage_valid[20]``, 14.9 ps at the two synchronizer flops and 9.1 ps or
+less at the other trunk-net registers. The worst clock pins are on the IoU
+unit's gated stage clocks: ``u_iou/s02_zero_size`` 50.8 ps and
+``u_iou/s08_x_carry[51]`` 50.4 ps, both on leaf nets that the clock stage
+built.
+
+The own checks beside the sign-off failed one item: the floorplan check's
+scan section read "SE of every scan flop reaches scan_en (29 do not)". Its
+trace followed at most 16 buffers back from each SE pin; all 9,770 SE pins
+reach ``scan_en`` through buffers, 29 of them through 17, one more than on
+the fifth run's layout, since the hold repair put a buffer near the root of
+the scan-enable tree. Commit 2f17a3a makes the bound 64 (it only ends a loop),
+reports the deepest chain, and adds a selftest case (one SE on an undriven
+net), which the check failed as it must. ``make own-checks`` then ran again
+on the same build at commit 2f17a3a and passed: ``scan_shift`` (16 chains,
+longest 611, 9,770 scan flops), ``reset_x`` (``scan_out`` 0000 after reset),
+decision latency 21 in RTL and netlist (limit 24), SLVT 2.6% of 114,444
+cells, register fanout at most 19 loads, IoU stage spread 146.2 ps (limit
+150), and the floorplan checks clean (SE chains at most 17 buffers deep,
+starting utilization 54.02%). ``make views-check`` against this sign-off
+passed, with every interface of the three Liberty views within 3.0 ps of flat
+timing.
+
+With every check passed and nothing pending, ``signoff run
+signoff/shad_rroi.toml --release -j 12 --out build/signoff/release`` ran on
+the same build at commit 2f17a3a (21:40 to 21:57), beside the second own-check
+run::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS shad_rroi: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
 Not done
 --------
 
-- The layout of release 1.3 is not signed off: one clock pin is over the
-  clock slew limit at TT (above).
-- ``signoff run --release`` was not run, since the full run failed.
-- The layout picture of this run is ``runs/layout_release_1_3.png``
-  (``make flow-picture`` in the clone, copied under that name);
-  ``runs/layout.png`` stays that of release 1.2.
-- ``doc/integration.rst`` keeps the figures of release 1.2's runs; only its
-  run table and its note on the committed views name this run.
+- No clean-checkout ``make signoff`` ran at commit 2f17a3a: the layout is
+  the fifth run's build to detailed routing, whose inputs are unchanged,
+  with the ECO stage and what follows rerun.
+- The cause of the spread trunk groups, the clock stage's grouping by net
+  (``flow/scripts/cts_post.tcl``), is not changed; the ECO stage mends it
+  after routing.
+- The layout picture ``runs/layout.png`` is that of the sixth run; the fifth
+  run's picture was committed as ``runs/layout_release_1_3.png`` at commit
+  92f98c0 and is no longer in the tree.
 - No metal density fill and no ATPG were run.

@@ -8,110 +8,110 @@ crops every kept box out of an eight-channel INT8 feature tile into 7 x 7 bins o
 closed at 1.0 GHz at SS (0.63 V, 100 C), with ten SRAM macros and about
 113,000 placed cells. The NPU places two instances, one per core.
 
-Release 1.2 (commit 4227caf) is the signed-off release, and the figures in
-this README are its own unless a row says otherwise. Main holds the change of
-release 1.3, whose layout is built but not signed off: its full sign-off run
-failed one item, one clock pin over the clock slew limit at TT (see
-"Release 1.3").
-
-For release 1.2, `make signoff` from a clean clone at commit
-4227caf, with an empty build folder, gave SIGNOFF PASS in one command
-(the fourth release run, 253 minutes on 8 threads, recorded in
-`runs/signoff.csv`), every project script passed, and `signoff run
-signoff/shad_rroi.toml --release` passed on the same build
-(`runs/release_1_2.rst`). Setup is +10.6 ps at SS at 1.0 GHz, hold +7.9 ps
-at FF, with no DRC or LVS error and 2.42% IR drop. The port registers arrive
-up to 47.5 ps from their mean, within the sign-off command's 50 ps and over
-the plan's 30 ps, which stays open.
+Release 1.3 (commit 2f17a3a) is the signed-off release, and the figures in
+this README are its own unless a row says otherwise. The full sign-off of its
+layout (the sixth release run, see "Release 1.3") with `--record` gave
+SIGNOFF PASS (`runs/signoff.csv`), every project script passed, and `signoff
+run signoff/shad_rroi.toml --release` passed on the same build
+(`runs/release_1_3.rst`). Setup is +8.6 ps at SS at 1.0 GHz, hold +7.4 ps at
+FF, with no DRC or LVS error and 2.42% IR drop. The port registers arrive up
+to 35.1 ps from their mean, within the sign-off command's 50 ps and over the
+plan's 30 ps, which stays open. Release 1.2 (commit 4227caf) was the
+signed-off release before it.
 
 ![Final layout, one colour a unit: IoU red, lane blue, requantizer light blue, crop FIFO dark blue, scheduler and grid green, macros grey](runs/layout.png)
 
 ## Targets and measured results
 
-Figures are from the fourth release run (release 1.2), `make signoff` from a
-clean clone at commit 4227caf with its recorded sign-off
-(`runs/release_1_2.rst`, `runs/signoff.csv`), unless the row names another
-run. The bench, coverage and mutant rows were measured again on the RTL of
-release 1.3 (`signoff run --only lock,design,bench,coverage,mutants`,
-`runs/release_1_3.rst`).
+Figures are from the sixth release run (release 1.3): its recorded full
+sign-off (`runs/signoff.csv`), the project scripts on its final layout and the
+sign-off extraction, and `make views-check` against that sign-off
+(`runs/release_1_3.rst`, "Sixth release run"). The bench, coverage and mutant
+rows come from the same sign-off run, on the RTL of release 1.3.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz (func) | WNS >= 0 | +10.6 ps (TT +109.2, FF +141.9) | `signoff` slack |
-| Setup in shift mode, 100 MHz | WNS >= 0 | +483.4 ps | `signoff` slack |
-| Hold at SS, TT and FF | >= 0 | +23.5, +17.0, +7.9 ps | `signoff` slack |
+| Setup at SS, 1.0 GHz (func) | WNS >= 0 | +8.6 ps (TT +70.8, FF +100.0) | `signoff` slack |
+| Setup in shift mode, 100 MHz | WNS >= 0 | +474.4 ps | `signoff` slack |
+| Hold at SS, TT and FF | >= 0 | +19.2, +16.8, +7.4 ps | `signoff` slack |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff` electrical |
-| Clock pin slew at TT | <= 60 ps | 39.9 ps, 0 of 9,767 pins over | `signoff` clocks |
-| Port registers to mean arrival | plan: <= 30 ps; sign-off command: <= 50 ps | 47.5 ps at SS, 37.3 ps at TT, 31.0 ps at FF: within the command's bound, over the plan's 30 ps (release 1.1: 46.7 ps at SS) | `signoff` clocks |
+| Clock pin slew at TT | <= 60 ps | 50.8 ps, 0 of 9,772 pins over | `signoff` clocks |
+| Port registers to mean arrival | plan: <= 30 ps; sign-off command: <= 50 ps | 35.1 ps at SS, 31.8 ps at TT, 29.5 ps at FF: within the command's bound, over the plan's 30 ps at SS and TT (release 1.2: 47.5 ps at SS) | `signoff` clocks |
 | Routing, DRC, LVS | no marker, no error | pass | `signoff` |
 | Static IR drop | <= 3% a rail | 2.42% VDD (16.9 mV), 1.90% VSS (13.3 mV) | `signoff` ir |
-| Power on the workload | recorded | 62.0 mW at TT, of it 42.4 mW SRAM | `signoff` power |
+| Power on the workload | recorded | 61.8 mW at TT, of it 42.4 mW SRAM | `signoff` power |
 | Crop rate | `crop_cycles` x lanes <= 256 | 197 x 1 = 197 | bench `test=workload` |
 | Frame rate with tile loads | recorded | 211 cycles a crop | bench `test=workload` |
 | Suppression decision | <= 24 cycles, equal in RTL and netlist | 21 and 21 | `scripts/decision_latency.sh` |
-| SLVT share | <= 32% of cells | 1.7% | `scripts/vt_share.py` |
-| Register fanout after placement | <= 24 loads | 17 | `scripts/register_fanout.tcl` |
-| IoU stage slack spread | <= 150 ps after routing | 140.3 ps | `scripts/stage_spread.tcl` |
-| Scan shift through every chain | all 16 chains | 16 chains, 9,765 flops | `scripts/scan_shift_check.sh` |
+| SLVT share | <= 32% of cells | 2.6% | `scripts/vt_share.py` |
+| Register fanout after placement | <= 24 loads | 19 | `scripts/register_fanout.tcl` |
+| IoU stage slack spread | <= 150 ps after routing | 146.2 ps | `scripts/stage_spread.tcl` |
+| Scan shift through every chain | all 16 chains | 16 chains, 9,770 flops | `scripts/scan_shift_check.sh` |
 | Control outputs after reset | never unknown | known, `scan_out` 0000 | `scripts/reset_x_check.sh` |
-| Starting utilization, outline | 54%, 3:2 | 53.9%, 237.9 x 158.6 um | `scripts/check_floorplan.tcl` |
+| Starting utilization, outline | 54%, 3:2 | 54.0%, 237.9 x 158.6 um | `scripts/check_floorplan.tcl` |
 | Views against flat timing | within 5 ps | within 3.0 ps at every corner | `make views-check` |
 | Equivalence, RTL match, gate-level bench, crossings | pass | pass | `signoff` |
-| Bench | every run passes | 16 of 16 items (1.2 and 1.3 RTL) | `signoff` bench |
-| Coverage | 90% lines and branches | 95.8% lines, 91.9% branches (1.3 RTL: 95.8%, 92.0%) | `signoff` coverage |
-| Mutants | 85% and 70% | 96.7% (29 of 30), 100% (1.2 and 1.3 RTL) | `signoff` mutants |
-| Cells | limits file: 100,000 planned, 1.5 times at most | 91,488 synthesized (buffers and ties aside), 112,698 placed | `signoff` size |
+| Bench | every run passes | 16 of 16 items | `signoff` bench |
+| Coverage | 90% lines and branches | 95.8% lines, 92.0% branches | `signoff` coverage |
+| Mutants | 85% and 70% | 96.7% (29 of 30), 100% | `signoff` mutants |
+| Cells | limits file: 100,000 planned, 1.5 times at most | 91,955 synthesized (buffers and ties aside), 114,444 placed | `signoff` size |
 
 ## Release 1.3
 
 Release 1.3 mends the IoU unit. A candidate of zero width or height folds onto
 one segment, whose two clipped copies left a sliver of intersection from the
 table rounding, so such a candidate could be suppressed at thresholds 0 and 1.
-Stage 2 now flags the candidate and stage 18 clears its intersection
+Stage 2 flags the candidate and stage 18 clears its intersection
 (*Rotated IoU unit*, section "Parallel edges and saturation"), in the RTL and
 the model alike, and the decision stays at cycle 21. The IoU unit vectors
 hold 28 zero-size pairs, which the RTL of release 1.2 fails and the mended RTL
-passes. The mend is commit f02dec3. It is a new run from synthesis, not an
-ECO on the release 1.2 database, and since commit 791c677 the ECO stage's
-detailed route runs on 12 threads of its own (`ECO_NUM_CORES`).
+passes. The layout is a new run from synthesis.
 
-The fifth release run rebuilt the block from a clean clone at commit 791c677
-(`make final NUM_CORES=8`, then the steps of `make signoff`;
-`runs/release_1_3.rst`). Its full sign-off gave SIGNOFF FAIL on one item:
-the clock pin of `u_iou/stage_valid[20]` sees 76.5 ps of slew at TT, over the
-60 ps limit (1 of 9,772 pins). The clock stage's leaf buffer for the
-registers on one trunk net, `clkbuf_trunk_2`, drives that flop and the two
-core reset synchronizer flops, which lie 80 um and more apart. Every other
-check passed: setup +10.1 ps at SS, hold +6.2 ps at FF, port registers
-34.7 ps from their mean at SS, IR drop 2.42%, no DRC or LVS error, and every
-project script. Release 1.3 is not signed off until that pin is mended and
-the block is signed off again. `views/` holds the views
-of this run's layout (release 1.2's are at commit 4227caf), and
-`runs/signoff.csv` keeps the record of release 1.2.
+The ECO stage splits the clock stage's trunk leaf groups by distance. The
+clock stage gives the registers that the tree builder hung on a trunk net one
+leaf buffer a net, at their centre, however far apart they lie; the ECO stage
+groups the registers of each trunk net within 25 um of one another, keeps the
+largest group on the trunk buffer at its centre and gives every other group a
+buffer of its own, fed from the same net. Its detailed route runs on 12
+threads of its own (`ECO_NUM_CORES`). The floorplan check follows each scan
+flop's SE back to `scan_en` through up to 64 buffers (17 in this layout).
+
+Version 1.3 is commit 2f17a3a. Its layout is the sixth release run's, built
+in the fifth run's build folder: synthesis to detailed routing from a clean
+clone at commit 791c677, whose inputs to those stages are those of 2f17a3a,
+then `make final NUM_CORES=8` at commit 165b7e4, which reran the ECO stage,
+the threshold-voltage stage and the GDS (59 minutes). Commit 2f17a3a differs
+from 165b7e4 in the ECO stage's comments, the floorplan check's scan-enable
+trace and documents only. The steps of `make signoff` then ran on that build
+(`runs/release_1_3.rst`, "Sixth release run"). A clean-checkout `make
+signoff` at commit 2f17a3a was not run.
+
+`views/` holds the views of this layout, which sign-off's `rebuilt` check
+held equal to a fresh build, and `make views-check` found every interface
+within 3.0 ps of flat timing.
 
 ## Release 1.2
 
 Version 1.2 is commit 4227caf, from which the fourth release run rebuilt
-the block in a clean clone and signed it off (`runs/release_1_2.rst`). The
-commits after it add that run's record (`runs/signoff.csv`), its run
-records and documents, and change no flow input. Against release 1.1
+the block in a clean clone and signed it off (`runs/release_1_2.rst`): setup
++10.6 ps at SS, hold +7.9 ps at FF, port registers within 47.5 ps of their
+mean at SS, and `--release` passed (29 checks). Against release 1.1
 (commit 7a7262c, `runs/release_1_1.rst`) it closes the setup miss into the
-kept-list SRAM address pins (the ECO stage's hold repair now sees `clk`'s
+kept-list SRAM address pins (the ECO stage's hold repair sees `clk`'s
 setup uncertainty at the SRAM clock pins) and adds a threshold-voltage stage
-after the ECO, which left +10.6 ps at SS. Nothing is pending, so
-`signoff run signoff/shad_rroi.toml --release` was run and passed
-(29 checks).
+after the ECO. Its views and its record are those at commit 4227caf.
+
+## Views and rebuilding
 
 The hand-off views are built by `make views` into `build/views` from the
 final layout and the sign-off run's extraction: the GDS, the LEF abstract,
 Liberty models at SS, TT and FF (each written in a session of its own), the
 final netlist with and without supply pins, SPEF for each corner and the SDC
 of each mode. The LEF and the three Liberty files are committed in `views/`,
-and sign-off's `rebuilt` check holds them equal to a fresh build. In the
-release run the built views equalled the committed ones byte for byte. To
+and sign-off's `rebuilt` check holds them equal to a fresh build. To
 rebuild the release from a clean checkout:
 
-    make signoff        # about 4 hours on 8 threads (253 minutes in the release run)
+    make signoff        # about 4 hours on 8 threads (253 minutes in the fourth release run)
     signoff run signoff/shad_rroi.toml --release --out build/signoff/release
 
 How the integration team places, powers, clocks and times the block is in
@@ -141,8 +141,8 @@ are in *Shad-RROI implementation plan*, section "Size". The limits file's
 - `runs/`: the run table (`runs/index.rst`) and the records of runs that
   decided something; `runs/closure.rst` is the closure record, `runs/release.rst` that of
   release 1.0, `runs/release_1_1.rst` that of release 1.1,
-  `runs/release_1_2.rst` that of release 1.2 and `runs/release_1_3.rst` that
-  of the release 1.3 run.
+  `runs/release_1_2.rst` that of release 1.2 and `runs/release_1_3.rst`
+  those of release 1.3 (the fifth and sixth release runs).
 
 ## Building and checking
 
@@ -177,32 +177,28 @@ files into `views/`.
 
 ## Open
 
-The first item stops the sign-off of release 1.3; the rest do not stop
-sign-off and go with release 1.2.
+None of these stops sign-off.
 
-- Release 1.3: the clock pin of `u_iou/stage_valid[20]` sees 76.5 ps of slew
-  at TT (limit 60 ps), behind the clock stage's leaf buffer `clkbuf_trunk_2`,
-  which serves three registers on one trunk net that lie far apart
-  (`runs/release_1_3.rst`, "The clock slew miss"). A probe put the wire's
-  share at about 27 ps, so a threshold-voltage swap of the buffer does not
-  mend it and the flop needs a leaf buffer of its own. Not mended: the block
-  is not signed off at release 1.3.
-
-- Port registers arrive up to 47.5 ps from the mean `clk` arrival at SS
-  (37.3 ps at TT, 31.0 ps at FF): within the sign-off command's 50 ps, over
+- Port registers arrive up to 35.1 ps from the mean `clk` arrival at SS
+  (31.8 ps at TT, 29.5 ps at FF): within the sign-off command's 50 ps, over
   the plan's 30 ps (*Shad-RROI implementation plan*, section "Power grid and
-  clock tree"). Release 1.0 read 42.6 ps and reported it as a pass in error.
-  The late ones are the tile write-data registers behind the
-  `u_sampler/u_tile/write_clk` gate (`write_data[21]` 47.5 ps after the mean
-  at SS) and the kept-list output registers behind `u_nms/out_clk`. The
-  write-data offset arises in routing, where the gate's clock feed goes round
-  the west SRAM column, and a trial that balanced port groups on a global
-  route did not hold at the route stage (`runs/port_skew_study.rst`). Not
-  fixed; the release 1.3 run read 34.7 ps at SS, also over 30 ps.
+  clock tree"). The late ones are the tile write-data registers behind the
+  `u_sampler/u_tile/write_clk` gate (`write_data[10]` at SS). In release 1.2
+  the write-data offset (47.5 ps) arose in routing, where the gate's clock
+  feed goes round the west SRAM column, and a trial that balanced port groups
+  on a global route did not hold at the route stage
+  (`runs/port_skew_study.rst`). Not fixed.
+- The clock stage groups the registers on a trunk net by net, not by
+  distance (`flow/scripts/cts_post.tcl`); the ECO stage splits such groups
+  after routing, and the cause is not fixed in the clock stage.
+- The ECO stage's hold repair added 940 buffers in the sixth release run
+  (25 in the fifth, which stopped short of its margin), among them one at the
+  root of the scan-enable tree. Setup at SS is +8.6 ps, on the input
+  `crop_tready`, and the IoU stage spread is 146.2 ps against 150 ps.
 - The clock stage's balancing puts the buffers that one pass adds to a group
-  side by side, so in release 1.2 1,006 of its 1,424 buffers drive nothing and serve only as
-  load (`runs/port_skew_study.rst`). They cost area and clock power and are
-  not removed.
+  side by side, so in release 1.2 1,006 of its 1,424 buffers drove nothing and
+  served only as load (`runs/port_skew_study.rst`). They cost area and clock
+  power and are not removed.
 - `tie_split.tcl` leaves a single-load tie cell at a folded inverter's place;
   the ECO stage moves such ties beside their load, and the cause is not fixed.
 - One mutant survives (the stage-1 offset limit compare in the IoU unit); the
