@@ -52,7 +52,7 @@ S5     The full sign-off run on L5 (SIGNOFF PASS, recorded in
        PASS)
 V5     ``make views`` on L5, equal to V4 byte for byte, and ``make
        views-check`` against S5 (every interface within 3.0 ps)
-L6     The fifth release run's final layout (release 1.3, not signed off),
+L6     The fifth release run's final layout (not signed off),
        ``make final`` from a clean clone at commit 791c677
 S6     The full sign-off run on L6 (SIGNOFF FAIL: one clock pin at 76.5 ps
        of slew at TT; not recorded)

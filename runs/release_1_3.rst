@@ -107,8 +107,8 @@ wire estimates or global routes):
   and +5.2 ps hold after, no slew or capacitance violation (the flow's own
   extraction).
 
-Sign-off
---------
+Sign-off of the fifth run
+-------------------------
 
 The steps of ``make signoff`` then ran on that build, with one step added:
 the new views were copied into the clone's ``views/`` (``make
@@ -168,7 +168,7 @@ from the farther synchronizer flop, and the flop at the end of that wire
 sees 76.5 ps of slew at TT. The step groups registers by trunk net and not
 by distance. In release 1.2 no clock pin was over the limit (39.9 ps at
 most).
-The layout of release 1.3 is therefore not signed off.
+The fifth run's layout was therefore not signed off.
 
 A probe in OpenROAD on the sign-off run's database and TT parasitics, with
 the functional SDC and propagated clocks, read the rising slew at the pin
@@ -245,7 +245,7 @@ Figures of the stages, from the flow's logs:
   capacitance violation (the flow's own extraction).
 
 Sign-off of the sixth run
-~~~~~~~~~~~~~~~~~~~~~~~~~
+-------------------------
 
 The steps of ``make signoff`` ran on that build as in the fifth run:
 ``signoff run --only parasitics -j 3 --out build/signoff/extraction`` (to
@@ -300,7 +300,9 @@ cells, register fanout at most 19 loads, IoU stage spread 146.2 ps (limit
 150), and the floorplan checks clean (SE chains at most 17 buffers deep,
 starting utilization 54.02%). ``make views-check`` against this sign-off
 passed, with every interface of the three Liberty views within 3.0 ps of flat
-timing.
+timing. ``make selftest`` at commit 2f17a3a on the same build passed: every
+own check failed on its bad input, the new ``check_floorplan_scan_enable``
+case with "SE of every scan flop reaches scan_en through buffers (1 do not)".
 
 With every check passed and nothing pending, ``signoff run
 signoff/shad_rroi.toml --release -j 12 --out build/signoff/release`` ran on
