@@ -10,7 +10,7 @@ Scan stitching on the placed database
     [INFO FLW-0929] Placed 17 new cells: 1 lockups, 16 scan_out buffers.
     [INFO FLW-0938] Stitched 16 chains of 611 to 611 flops, 17551 um of flop-to-flop scan wire
 
-The 64 ``cfg_clk`` flops lead chain 7, and one lockup latch (``DLLx1``) on
+The 64 ``cfg_clk`` flops open chain 7, and one lockup latch (``DLLx1``) on
 ``cfg_clk`` separates them from its ``clk`` flops. No other chain changes clock.
 The shift simulation of the stitched netlist passed through every chain::
 
