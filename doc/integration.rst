@@ -5,16 +5,16 @@ Shad-RROI is one flat ASAP7 hard macro with the top cell ``shad_rroi``. It
 holds ten SRAM macros and is closed at 1.0 GHz at SS (0.63 V, 100 C). The NPU
 places two instances, one per core. These notes give what the top needs to
 place, power, clock, time and test the block, and the views that carry it.
-The block is signed off as release 1.3 (L7, S7): the full sign-off gave
-SIGNOFF PASS with setup +8.6 ps at SS and hold +7.4 ps at FF, and the
-committed views are its own (V7). The figures below are those of the runs
+The block is signed off as release 1.3 (L8, S8): ``make signoff`` from a
+clean clone gave SIGNOFF PASS with setup +8.6 ps at SS and hold +7.4 ps at
+FF, and the committed views are its own (V8). The figures below are those of the runs
 that they name. The port registers arrive up to 35.1 ps from the mean at SS,
 within the sign-off command's 50 ps and over the plan's 30 ps; see "Clocks".
 
 Runs
 ----
 
-Every table names the run its figures come from. Figures of L7, S7 and V7
+Every table names the run its figures come from. Figures of L8, S8 and V8
 replace older ones where they were read again; the rest keep the run that
 they name (L2, S2 and V2 are the release 1.0 layout, L3, S3 and V3 that of
 release 1.1, L4 and L5 that of release 1.2, whose views stand at commit
@@ -58,13 +58,21 @@ S6     The full sign-off run on L6 (SIGNOFF FAIL: one clock pin at 76.5 ps
        of slew at TT; not recorded)
 V6     ``make views`` on L6 with the extraction of its parasitics check, and
        ``make views-check`` against S6 (every interface within 3.0 ps)
-L7     Release 1.3: the sixth release run's final layout, L6's build to
-       detailed routing with the ECO stage and what follows rerun at commit
-       165b7e4 (trunk leaf groups split)
+L7     The sixth release run's final layout, L6's build to detailed routing
+       with the ECO stage and what follows rerun at commit 165b7e4 (trunk
+       leaf groups split)
 S7     The full sign-off run on L7 (SIGNOFF PASS, recorded in
        ``runs/signoff.csv``)
 V7     ``make views`` on L7 with the extraction of its parasitics check, and
        ``make views-check`` against S7 (every interface within 3.0 ps)
+L8     Release 1.3: the seventh release run, ``make signoff`` from a clean
+       clone at commit b2e6811, which rebuilt L7 (final netlist and DEF equal
+       byte for byte)
+S8     The full sign-off run on L8 (SIGNOFF PASS, recorded in
+       ``runs/signoff.csv``), and ``--release`` on the same build (SIGNOFF
+       PASS)
+V8     ``make views`` on L8, equal to V7 byte for byte, and ``make
+       views-check`` against S8 (every interface within 3.0 ps)
 =====  ========================================================================
 
 Outline and placement
@@ -122,13 +130,13 @@ to the straps adds to the block's.
 =============================  ============================  =====
 Figure                         Value                         Run
 =============================  ============================  =====
-Power on the workload          61.8 mW at TT (0.70 V), of    S7
+Power on the workload          61.8 mW at TT (0.70 V), of    S8
                                it 42.4 mW SRAM
 Current on each net            88.2 mA                       S1
 Current a strap, VDD           2.5 to 12.7 mA, 8.0 mean      S1
 Current a strap, VSS           2.5 to 16.4 mA, 8.0 mean      S1
-Static IR drop, VDD            2.42% (16.9 mV)               S7
-Static IR drop, VSS            1.90% (13.3 mV)               S7
+Static IR drop, VDD            2.42% (16.9 mV)               S8
+Static IR drop, VSS            1.90% (13.3 mV)               S8
 =============================  ============================  =====
 
 The current of a strap is the sum over its V8 vias in the sign-off IR
@@ -158,7 +166,7 @@ with no driver at the pin. Sign-off puts a ``BUFx4_ASAP7_75t_L`` on the pin,
 which adds about 24 ps at SS to its figure. The range is the Liberty's
 clock-tree path of the rising edge, from the earliest to the latest clock
 sink. Port registers lie within 35.1 ps of the mean at SS, 31.8 ps at TT and
-29.5 ps at FF (S7): inside the sign-off command's 50 ps, over the plan's 30 ps
+29.5 ps at FF (S8): inside the sign-off command's 50 ps, over the plan's 30 ps
 at SS and TT (S4 read 47.5 ps, S3 46.7 ps and S2 42.6 ps at SS, and these
 notes once called S2's figure within 30 ps in error). The latest are the tile
 write-data registers behind the ``u_sampler/u_tile/write_clk`` gate
@@ -167,11 +175,11 @@ and not again since.
 
 ======  ============  ============  ================  =====
 Corner  ``clk``       ``cfg_clk``   ``clk`` mean in   Run
-        mean (ps)     mean (ps)     S7, driven (ps)
+        mean (ps)     mean (ps)     S8, driven (ps)
 ======  ============  ============  ================  =====
-SS      393.4         112.3         417.6             V7
-TT      296.9         83.6          310.9             V7
-FF      241.1         67.4          250.1             V7
+SS      393.4         112.3         417.6             V8
+TT      296.9         83.6          310.9             V8
+FF      241.1         67.4          250.1             V8
 ======  ============  ============  ================  =====
 
 The pin capacitance is 12.8 fF on ``clk`` and 3.5 fF on ``cfg_clk`` at SS.
@@ -190,16 +198,16 @@ with 10 fF. The slacks are those of the worst port of each interface at SS.
 Interface    Clock        Input     Output     Input setup     Output setup     Run
                           budget    budget     slack (ps)      slack (ps)
 ===========  ===========  ========  =========  ==============  ===============  =====
-``box_*``    ``clk``      450 ps    450 ps     204.6           150.1            S7
-``feat_*``   ``clk``      400 ps    400 ps     194.0           363.9            S7
-``crop_*``   ``clk``      650 ps    650 ps     8.6             105.7            S7
-``kept_*``   ``clk``      450 ps    450 ps     122.5           184.5            S7
-``cfg_*``    ``cfg_clk``  2.5 ns    2.5 ns     2,259.5         2,302.7          S7
+``box_*``    ``clk``      450 ps    450 ps     204.6           150.1            S8
+``feat_*``   ``clk``      400 ps    400 ps     194.0           363.9            S8
+``crop_*``   ``clk``      650 ps    650 ps     8.6             105.7            S8
+``kept_*``   ``clk``      450 ps    450 ps     122.5           184.5            S8
+``cfg_*``    ``cfg_clk``  2.5 ns    2.5 ns     2,259.5         2,302.7          S8
 ===========  ===========  ========  =========  ==============  ===============  =====
 
 In S2 the ``crop_tready`` input missed by 4.0 ps through three hold buffers
 of the ECO stage; since release 1.1 the ECO stage's hold repair keeps 40 ps
-of setup, and in S7 the worst ``crop_*`` input (``crop_tready``) has
+of setup, and in S8 the worst ``crop_*`` input (``crop_tready``) has
 +8.6 ps, the block's worst setup slack (S4: +28.8 ps). The slacks are those
 that ``make views-check`` reads from the sign-off report. The ``scan_*``
 ports are timed in the shift SDC. The worst hold slack of a port path in S1
@@ -304,9 +312,9 @@ the views name another register than sign-off.
 ======  ===================================================  ===================  ===
 Corner  Reference register (``clk``)                         Late insertion (ps)  Run
 ======  ===================================================  ===================  ===
-SS      ``u_iou/s01_rotate_a[11]``                           420.1                V7
-TT      ``u_iou/s10_a_x[47]``                                318.4                V7
-FF      ``u_sampler/u_grid/wrap_x[14]``                      257.4                V7
+SS      ``u_iou/s01_rotate_a[11]``                           420.1                V8
+TT      ``u_iou/s10_a_x[47]``                                318.4                V8
+FF      ``u_sampler/u_grid/wrap_x[14]``                      257.4                V8
 ======  ===================================================  ===================  ===
 
 The worst port of each interface then reads as follows against the flat
@@ -315,9 +323,9 @@ sign-off slack, with 5 ps allowed.
 ========  ===================  ===================  =====
 Corner    Inputs (ps)          Outputs (ps)         Run
 ========  ===================  ===================  =====
-SS        -1.3 to +2.3         -0.0 to +3.0         V7
-TT        -1.0 to +1.5         -0.0 to +2.1         V7
-FF        -0.6 to +0.9         -0.0 to +0.8         V7
+SS        -1.3 to +2.3         -0.0 to +3.0         V8
+TT        -1.0 to +1.5         -0.0 to +2.1         V8
+FF        -0.6 to +0.9         -0.0 to +0.8         V8
 ========  ===================  ===================  =====
 
 - Counting from the same register closed every input, ``kept_tready``
@@ -393,7 +401,7 @@ Scan
 ----
 
 The block has 16 scan chains, from ``scan_in[i]`` through chain ``i`` to
-``scan_out[i]``, with 9,765 scan flops in all. ``scan_en`` high selects
+``scan_out[i]``, with 9,770 scan flops in all (L8). ``scan_en`` high selects
 shift: every scan flop takes its scan input, the clock gates stay open and
 the SRAMs are disabled. The tester drives one 100 MHz clock on both ``clk``
 and ``cfg_clk``. The shift SDC gives both pins a 10 ns clock, every port a
@@ -401,8 +409,8 @@ and ``cfg_clk``. The shift SDC gives both pins a 10 ns clock, every port a
 ``scan_en`` is held low.
 
 The chains are stitched on the built clock tree, one clock leaf after
-another, so that 8,813 of the 9,749 links (90.4%) launch and capture on one
-leaf net (L2). Every chain starts and ends on a ``clk`` flop. The 64
+another, so that 8,777 of the 9,754 links (90.0%) launch and capture on one
+leaf net (L8). Every chain starts and ends on a ``clk`` flop. The 64
 ``cfg_clk`` flops form one run inside chain 7. At each change of clock a
 lockup latch (``DLLx1``, transparent low, clocked by the launching flop's
 leaf) holds the data for the half cycle, in both directions: ``scan_lockup_7_0``
@@ -411,29 +419,32 @@ enters through a ``BUFx2`` port buffer beside its pin, and each ``scan_out`` is
 driven by a ``BUFx2`` after an ``AND2`` of the chain's last flop and
 ``scan_en``, so that ``scan_out`` reads 0 in functional mode and is known
 after reset. ``SDFHx1`` has only an inverted output, so a chain inverts at
-every flop, which the tester's patterns allow for.
+every flop, which the tester's patterns allow for. The lengths below are
+those of the clock stage's stitching report (``scan_chains.txt`` among the
+flow's results), and the project's scan check traces the same lengths through
+the final netlist.
 
-=====  ===============================================================  =====
+=====  ===============================================================  ======
 Chain  Length (flops)                                                   Run
-=====  ===============================================================  =====
-0      611                                                              L2
-1      610                                                              L2
-2      611                                                              L2
-3      610                                                              L2
-4      611                                                              L2
-5      610                                                              L2
-6      610                                                              L2
-7      610: 170 ``clk``, ``scan_lockup_7_0``, 64 ``cfg_clk``,           L2
-       ``scan_lockup_7_1``, 376 ``clk``
-8      611                                                              L2
-9      610                                                              L2
-10     610                                                              L2
-11     610                                                              L2
-12     611                                                              L2
-13     610                                                              L2
-14     610                                                              L2
-15     610                                                              L2
-=====  ===============================================================  =====
+=====  ===============================================================  ======
+0      611                                                              L8
+1      611                                                              L8
+2      611                                                              L8
+3      610                                                              L8
+4      611                                                              L8
+5      610                                                              L8
+6      611                                                              L8
+7      610: 411 ``clk``, ``scan_lockup_7_0``, 64 ``cfg_clk``,           L8
+       ``scan_lockup_7_1``, 135 ``clk``
+8      611                                                              L8
+9      611                                                              L8
+10     611                                                              L8
+11     610                                                              L8
+12     611                                                              L8
+13     610                                                              L8
+14     611                                                              L8
+15     610                                                              L8
+=====  ===============================================================  ======
 
 The project's scan check (``scripts/scan_shift_check.sh``) shifts a pattern
 through every chain of the final netlist and reads it back at ``scan_out``.
@@ -505,5 +516,5 @@ corner with a 10% derate. Paths into and out of the ten SRAMs are therefore
 estimates at SS and FF, and so are the block's internal slacks that rest on
 them. No port arc of the models passes through an SRAM, since every port has
 a register at the boundary. The SRAMs' power is only what their views and
-the limits state, 42.4 mW of the 61.8 mW (S7), so the supply currents and IR
+the limits state, 42.4 mW of the 61.8 mW (S8), so the supply currents and IR
 figures above are estimates as well.

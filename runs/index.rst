@@ -231,3 +231,14 @@ area without the macros.
      - 114,444
      - 14,984
      - ``release_1_3.rst``
+   * - ``base``, ``eco`` and ``final`` (clean clone), seventh release run
+     - commit b2e6811 (release 1.3: ``make signoff`` from a clean checkout)
+     - GDS, full sign-off recorded: SIGNOFF PASS, ``--release`` SIGNOFF PASS; netlist and DEF equal to the sixth run's
+     - +8.6 (sign-off)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 markers
+     - 114,444
+     - 14,984
+     - ``release_1_3.rst``

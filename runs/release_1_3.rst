@@ -1,5 +1,5 @@
-Release 1.3: the IoU zero-size mend (fifth and sixth release runs)
-==================================================================
+Release 1.3: the IoU zero-size mend (fifth to seventh release runs)
+===================================================================
 
 Release 1.3 changes the IoU unit. A candidate of zero width or height
 folds onto one segment (``P0 = P3`` and ``P1 = P2`` for a zero height), and
@@ -312,16 +312,94 @@ run::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS shad_rroi: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
+Seventh release run: make signoff from a clean clone
+----------------------------------------------------
+
+The sixth run's layout was built in pieces (synthesis to detailed routing at
+commit 791c677, the ECO stage and what follows at commit 165b7e4, the own
+checks and ``--release`` at commit 2f17a3a), so no single ``make signoff``
+from a clean checkout had given it. The seventh run is that command: ``make
+signoff NUM_CORES=8`` as one command in a fresh clone of commit b2e6811 with
+an empty build folder, from 22:42 to 02:36 (234 minutes). Commit b2e6811
+holds the design, constraints and flow of commit 2f17a3a, with the sixth
+run's views and ``runs/signoff.csv``. The ECO stage's detailed route ran on
+12 threads (``ECO_NUM_CORES``), every other stage on 8.
+
+============================================  ==============
+Stage                                         Finished
+============================================  ==============
+Synthesis, outline, floorplan                 22:48 (6 min)
+Placement and its timing repair               23:03 (15 min)
+Clock tree                                    23:14 (11 min)
+Global route                                  23:33 (19 min)
+Detailed route (0 violations)                 00:40 (67 min)
+ECO stage (extraction, repair, reroute)       01:36 (56 min)
+Threshold-voltage stage (10 swaps)            01:40 (4 min)
+Fill, final report, GDS                       01:48 (8 min)
+Parasitics check (``--only parasitics``)      01:54 (6 min)
+``make views``                                02:16 (22 min)
+Full sign-off, ``-j 15 --record``             02:31 (15 min)
+Own checks and ``make views-check``           02:36 (5 min)
+============================================  ==============
+
+Every stage repeated the earlier runs. The databases of synthesis to the
+clock tree carry the fifth run's content hashes in the flow's logs; global
+and detailed routing logged the same figures (detailed routing the same
+violation count at every iteration, 27,068 after the first), with other
+hashes. The ECO stage logged the sixth run's four trunk leaf changes, 940 hold
+buffers, 1,015 cells changed and 27,005 routing violations after its first
+iteration, and the threshold-voltage stage the same 10 swaps (+10.7 ps setup,
++7.2 ps hold). The final netlist (``6_final.v``) and DEF (``6_final.def``)
+equal the sixth run's byte for byte, and the GDS differs from it only in the
+date fields of its library and structure records (264 structures). The
+scan stitching report (``scan_chains.txt``) is the fifth run's, and ``make
+flow-picture`` on the final database gave ``runs/layout.png`` byte for byte.
+
+The sign-off::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  clocks       16 of 16 items passed, 770 s
+    PASS  routing      5 of 5 items passed, 900 s
+    SIGNOFF PASS shad_rroi: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The ``lock`` check had no locked files to compare in the clone and was not
+applicable. ``rebuilt`` held the committed views equal to the fresh build,
+and the built LEF and Liberty files are those of ``views/`` byte for byte.
+``record`` rewrote ``runs/signoff.csv`` with the 18 figures that it already
+held, so the file is unchanged. Every figure of the run's report equals the
+sixth run's: setup +8.6 / +70.8 / +100.0 ps and hold +19.2 / +16.8 / +7.4 ps
+at SS / TT / FF, shift setup +474.4 ps, clock pin slew 50.8 ps at TT, port
+registers 35.1 ps from their mean at SS, IR drop 2.42% (16.9 mV), power
+61.78 mW at TT (42.36 mW SRAM), 99,810 synthesized and 114,444 placed cells,
+14,984 um2 of cell area and 590,730 um of wire. The sign-off timing reports
+differ from the sixth run's only in the path of the SDC file that they name.
+
+The own checks, part of the same command, all passed: ``scan_shift`` (16
+chains, longest 611, 9,770 of 9,770 scan flops, the same lengths as the
+sixth run), ``reset_x`` (``scan_out`` 0000 after reset, no unknown output),
+decision latency 21 in RTL and netlist (limit 24), SLVT 2.6% of 114,444
+cells, register fanout at most 19 loads, IoU stage spread 146.2 ps (limit
+150), and the floorplan checks clean (SE chains at most 17 buffers deep,
+starting utilization 54.02%). ``make views-check`` passed, with every
+interface of the three Liberty views within 3.0 ps of flat timing. ``make
+signoff`` exited 0.
+
+``signoff run signoff/shad_rroi.toml --release -j 12 --out
+build/signoff/release`` then ran on the same build (02:38 to 02:55)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS shad_rroi: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Release 1.3 is therefore commit b2e6811, from which one ``make signoff`` in a
+clean checkout gave SIGNOFF PASS with every project script passing.
+
 Not done
 --------
 
-- No clean-checkout ``make signoff`` ran at commit 2f17a3a: the layout is
-  the fifth run's build to detailed routing, whose inputs are unchanged,
-  with the ECO stage and what follows rerun.
 - The cause of the spread trunk groups, the clock stage's grouping by net
   (``flow/scripts/cts_post.tcl``), is not changed; the ECO stage mends it
   after routing.
-- The layout picture ``runs/layout.png`` is that of the sixth run; the fifth
-  run's picture was committed as ``runs/layout_release_1_3.png`` at commit
-  92f98c0 and is no longer in the tree.
+- The fifth run's layout picture was committed as
+  ``runs/layout_release_1_3.png`` at commit 92f98c0 and is no longer in the
+  tree.
 - No metal density fill and no ATPG were run.

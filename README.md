@@ -8,11 +8,12 @@ crops every kept box out of an eight-channel INT8 feature tile into 7 x 7 bins o
 closed at 1.0 GHz at SS (0.63 V, 100 C), with ten SRAM macros and about
 113,000 placed cells. The NPU places two instances, one per core.
 
-Release 1.3 (commit 2f17a3a) is the signed-off release, and the figures in
-this README are its own unless a row says otherwise. The full sign-off of its
-layout (the sixth release run, see "Release 1.3") with `--record` gave
-SIGNOFF PASS (`runs/signoff.csv`), every project script passed, and `signoff
-run signoff/shad_rroi.toml --release` passed on the same build
+Release 1.3 (commit b2e6811) is the signed-off release, and the figures in
+this README are its own unless a row says otherwise. `make signoff` from a
+clean clone of that commit with an empty build folder (the seventh release
+run, see "Release 1.3") gave SIGNOFF PASS with `--record`
+(`runs/signoff.csv`), every project script passed, and `signoff run
+signoff/shad_rroi.toml --release` passed on the same build
 (`runs/release_1_3.rst`). Setup is +8.6 ps at SS at 1.0 GHz, hold +7.4 ps at
 FF, with no DRC or LVS error and 2.42% IR drop. The port registers arrive up
 to 35.1 ps from their mean, within the sign-off command's 50 ps and over the
@@ -23,10 +24,11 @@ signed-off release before it.
 
 ## Targets and measured results
 
-Figures are from the sixth release run (release 1.3): its recorded full
-sign-off (`runs/signoff.csv`), the project scripts on its final layout and the
-sign-off extraction, and `make views-check` against that sign-off
-(`runs/release_1_3.rst`, "Sixth release run"). The bench, coverage and mutant
+Figures are from the seventh release run (release 1.3), `make signoff` from a
+clean clone of commit b2e6811: its recorded full sign-off
+(`runs/signoff.csv`), the project scripts on its final layout and the sign-off
+extraction, and `make views-check` against that sign-off
+(`runs/release_1_3.rst`, "Seventh release run"). The bench, coverage and mutant
 rows come from the same sign-off run, on the RTL of release 1.3.
 
 | Target | Limit | Measured | Where |
@@ -76,15 +78,16 @@ buffer of its own, fed from the same net. Its detailed route runs on 12
 threads of its own (`ECO_NUM_CORES`). The floorplan check follows each scan
 flop's SE back to `scan_en` through up to 64 buffers (17 in this layout).
 
-Version 1.3 is commit 2f17a3a. Its layout is the sixth release run's, built
-in the fifth run's build folder: synthesis to detailed routing from a clean
-clone at commit 791c677, whose inputs to those stages are those of 2f17a3a,
-then `make final NUM_CORES=8` at commit 165b7e4, which reran the ECO stage,
-the threshold-voltage stage and the GDS (59 minutes). Commit 2f17a3a differs
-from 165b7e4 in the ECO stage's comments, the floorplan check's scan-enable
-trace and documents only. The steps of `make signoff` then ran on that build
-(`runs/release_1_3.rst`, "Sixth release run"). A clean-checkout `make
-signoff` at commit 2f17a3a was not run.
+Version 1.3 is commit b2e6811. `make signoff NUM_CORES=8` ran as one
+command in a clean clone of it with an empty build folder (the seventh release
+run, 22:42 to 02:36, 234 minutes), then `signoff run signoff/shad_rroi.toml
+--release` on that build (`runs/release_1_3.rst`, "Seventh release run").
+The run's final netlist and DEF equal byte for byte those of the sixth
+release run (the fifth run's build with the ECO stage and what follows rerun),
+and its GDS differs only in the date records, so the layout, the views and
+`runs/signoff.csv` committed from the sixth run are this run's too. Commit b2e6811
+holds the design, constraints and flow of commit 2f17a3a, with the sixth
+run's views and documents.
 
 `views/` holds the views of this layout, which sign-off's `rebuilt` check
 held equal to a fresh build, and `make views-check` found every interface
@@ -111,7 +114,7 @@ of each mode. The LEF and the three Liberty files are committed in `views/`,
 and sign-off's `rebuilt` check holds them equal to a fresh build. To
 rebuild the release from a clean checkout:
 
-    make signoff        # about 4 hours on 8 threads (253 minutes in the fourth release run)
+    make signoff        # about 4 hours on 8 threads (234 minutes in the seventh release run)
     signoff run signoff/shad_rroi.toml --release --out build/signoff/release
 
 How the integration team places, powers, clocks and times the block is in
@@ -142,7 +145,7 @@ are in *Shad-RROI implementation plan*, section "Size". The limits file's
   decided something; `runs/closure.rst` is the closure record, `runs/release.rst` that of
   release 1.0, `runs/release_1_1.rst` that of release 1.1,
   `runs/release_1_2.rst` that of release 1.2 and `runs/release_1_3.rst`
-  those of release 1.3 (the fifth and sixth release runs).
+  those of release 1.3 (the fifth to seventh release runs).
 
 ## Building and checking
 
@@ -191,7 +194,7 @@ None of these stops sign-off.
 - The clock stage groups the registers on a trunk net by net, not by
   distance (`flow/scripts/cts_post.tcl`); the ECO stage splits such groups
   after routing, and the cause is not fixed in the clock stage.
-- The ECO stage's hold repair added 940 buffers in the sixth release run
+- The ECO stage's hold repair added 940 buffers in the seventh release run
   (25 in the fifth, which stopped short of its margin), among them one at the
   root of the scan-enable tree. Setup at SS is +8.6 ps, on the input
   `crop_tready`, and the IoU stage spread is 146.2 ps against 150 ps.
